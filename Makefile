@@ -32,6 +32,8 @@ SS_LIBS   = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
             $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))
 RAM_LIBS  = $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram_256x128.lib
 TILE_VIEW = $(BUILD)/djd_tile/views
+TILE_FINAL = $(BUILD)/djd_tile/orfs/results/asap7/djd_tile/base
+TOP_FINAL  = $(BUILD)/djd_decoder/orfs/results/asap7/djd_decoder/base
 
 .PHONY: check-floorplan-djd_tile check-floorplan-djd_decoder
 check-floorplan-djd_tile: place-djd_tile
@@ -56,13 +58,59 @@ check-fanout-djd_decoder: synth-djd_decoder
 	sta -exit scripts/check_fanout.tcl
 
 .PHONY: check-flat
-check-flat: synth-djd_decoder route-djd_tile
-	FLAT_LIBS="$(SS_LIBS) $(RAM_LIBS)" \
-	FLAT_TOP_NETLIST=$(BUILD)/djd_decoder/synth/djd_decoder.v \
-	FLAT_TILE_NETLIST=$(BUILD)/djd_tile/orfs/results/asap7/djd_tile/base/6_final.v \
-	FLAT_TILE_SPEF=$(wildcard $(BUILD)/djd_tile/orfs/results/asap7/djd_tile/base/6_final.spef) \
-	FLAT_PATHS=$(BUILD)/checks/flat_paths.rpt \
-	sta -threads 4 -exit scripts/flat_timing.tcl
+FF_LIBS   = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT, \
+            $(foreach kind,AO INVBUF OA SEQ SIMPLE, \
+            $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_FF_nldm_*.lib*))))
+FLAT_RUNS = func-SS func-FF shift-SS shift-FF
+
+# Flat timing of the routed levels, each mode at each corner. Both levels'
+# parasitics come from the one extraction that the flow makes.
+check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
+
+check-flat-%: route-djd_decoder route-djd_tile
+	mkdir -p $(BUILD)/checks
+	FLAT_LIBS="$(if $(findstring FF,$*),$(FF_LIBS),$(SS_LIBS)) $(RAM_LIBS)" \
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	FLAT_TILE_NETLIST=$(TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(TILE_FINAL)/6_final.spef \
+	FLAT_PATHS=$(BUILD)/checks/flat_paths_$*.rpt \
+	sta -threads 4 -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_$*.log 2>&1; \
+	status=$$?; grep -v '^Warning' $(BUILD)/checks/flat_$*.log; exit $$status
+
+.PHONY: flat-timing-selftest
+# Flat timing fails where the top's netlist has no tiles.
+flat-timing-selftest:
+	mkdir -p $(BUILD)/checks
+	! FLAT_LIBS="$(SS_LIBS) $(RAM_LIBS)" FLAT_TOP_NETLIST=$(TILE_FINAL)/6_final.v \
+	  FLAT_TILE_NETLIST=$(TILE_FINAL)/6_final.v \
+	  sta -threads 4 -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_selftest.log 2>&1
+	grep -q 'FLAT TIMING FAIL' $(BUILD)/checks/flat_selftest.log
+
+.PHONY: clock-report clock-report-selftest
+# Clock arrival at the tile pins, the flops in each tile, the SRAMs and the
+# port registers of the routed levels, at each corner, written to runs/.
+CLOCK_INPUTS = CLOCK_TOP_NETLIST=$(TOP_FINAL)/6_final.v CLOCK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+               CLOCK_TILE_NETLIST=$(TILE_FINAL)/6_final.v CLOCK_TILE_SPEF=$(TILE_FINAL)/6_final.spef \
+               CLOCK_SDC=constraints/djd_decoder/func.sdc
+clock-report: route-djd_decoder route-djd_tile
+	mkdir -p $(BUILD)/checks
+	CLOCK_LIBS="$(SS_LIBS) $(RAM_LIBS)" CLOCK_CORNER=SS $(CLOCK_INPUTS) \
+	  sta -threads 4 -exit scripts/clock_report.tcl > $(BUILD)/checks/clock_SS.log 2>&1
+	CLOCK_LIBS="$(FF_LIBS) $(RAM_LIBS)" CLOCK_CORNER=FF $(CLOCK_INPUTS) \
+	  sta -threads 4 -exit scripts/clock_report.tcl > $(BUILD)/checks/clock_FF.log 2>&1
+	{ echo "Written by scripts/clock_report.tcl (make clock-report) on the layout of" \
+	    "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with local changes')."; \
+	  for corner in SS FF; do echo; grep -v '^Warning' $(BUILD)/checks/clock_$$corner.log \
+	    | sed -n '/^clock report:/,/^CLOCK REPORT/p'; done; } > runs/clock_tree.txt
+	cat runs/clock_tree.txt
+
+# The report fails where the top's netlist has no tiles.
+clock-report-selftest:
+	mkdir -p $(BUILD)/checks
+	! CLOCK_LIBS="$(SS_LIBS) $(RAM_LIBS)" CLOCK_CORNER=SS $(CLOCK_INPUTS) \
+	  CLOCK_TOP_NETLIST=$(TILE_FINAL)/6_final.v \
+	  sta -threads 4 -exit scripts/clock_report.tcl > $(BUILD)/checks/clock_selftest.log 2>&1
+	grep -q 'CLOCK REPORT FAIL' $(BUILD)/checks/clock_selftest.log
 
 .PHONY: check-model
 check-model:
@@ -85,6 +133,7 @@ check-selftest:
 	  FANOUT_TOP=djd_tile FANOUT_PATTERNS=flow/djd_tile/fanout.patterns FANOUT_LIMIT=3 \
 	  sta -exit scripts/check_fanout.tcl > $(BUILD)/checks/fanout_selftest.log 2>&1
 	scripts/check_floorplan_selftest.sh
+	$(MAKE) clock-report-selftest flat-timing-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -97,6 +146,8 @@ ci:
 	signoff lock
 	signoff run signoff/djd_decoder.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_decoder
 	signoff run signoff/djd_tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/djd_decoder.toml --only coverage --out $(BUILD)/signoff/ci_cov_decoder
+	signoff run signoff/djd_tile.toml --only coverage --out $(BUILD)/signoff/ci_cov_tile
 	$(MAKE) check-model
 	$(MAKE) route-djd_tile views-djd_tile
 	$(MAKE) check-flow-djd_tile
@@ -136,9 +187,6 @@ signoff: signoff-djd_tile signoff-djd_decoder
 
 include tools/sim.mk
 
-TILE_FINAL = $(BUILD)/djd_tile/orfs/results/asap7/djd_tile/base
-TOP_FINAL  = $(BUILD)/djd_decoder/orfs/results/asap7/djd_decoder/base
-
 .PHONY: check-scan-djd_tile check-scan-djd_decoder
 check-scan-djd_tile check-scan-djd_decoder: check-scan-%:
 	scripts/check_scan_shift.sh $* $(BUILD)/$*/orfs/results/asap7/$*/base/6_final.v \
@@ -151,6 +199,13 @@ check-fourstate: fourstate-sim
 check-vt:
 	python3 scripts/check_vt_share.py --tile $(TILE_FINAL)/6_final.def \
 	  --top $(TOP_FINAL)/6_final.def \
+	  --lef $(KIT_LEFS) $(RAM_LEFS) $(TILE_VIEW)/djd_tile.lef
+
+.PHONY: outline
+# The outline figures of both levels, derived from the routed layouts.
+outline:
+	python3 scripts/outline.py --tile $(TILE_FINAL)/6_final.def \
+	  --top $(TOP_FINAL)/6_final.def --out doc/outline.rst \
 	  --lef $(KIT_LEFS) $(RAM_LEFS) $(TILE_VIEW)/djd_tile.lef
 
 .PHONY: check-netlist-selftest
