@@ -131,6 +131,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# The steering path keeps the specification's 25 ps of setup margin, and
+# repair aims 5 ps above it: without a margin the band ends reached the
+# steering registers with 23.5 ps in flat timing.
+export SETUP_SLACK_MARGIN     = 30
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -14,16 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 straps lift the rails of the channel cells to it, at a pitch under the
 # narrowest channel so that every channel holds both nets.
 #
-# The M8 straps come in VDD and VSS pairs, and the pitch of 10.936 um puts
-# one pair astride the middle of every tile in both rows (y = 124.212 and
-# 255.444 um, 12 pitches apart). A tile's supply pins are thin M5 straps,
-# so a via stack close to their middle keeps the drop along them small.
+# Sign-off draws a tile's current at the middle of each of its M5 supply
+# pins, so the M8 straps over a tile come in VDD and VSS pairs whose middle
+# is the tile's middle (y = 124.212 and 255.444 um, 22 pitches apart). The
+# straps are 0.8 um wide with the 0.5 um that wide M8 needs between them,
+# which puts each net's nearest cut row about 0.37 um from the pin's middle;
+# at 1.6 um wide and 1.0 um apart it was about 1 um, along a thin pin. The
+# pitch of 5.468 um keeps the M8 area of the wider straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.936 -offset 0.456
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 5.468 -offset 1.106
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -96,6 +96,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # alone, so the tile keeps that much.
 export HOLD_SLACK_MARGIN      = 6
 
+# Every recurrence stage keeps the specification's 25 ps of setup margin.
+# Repair aims 5 ps above it, for the setup that flat timing loses against
+# the tile alone: without a margin the routed tiles read S1 at 20.9 ps and
+# S4 at 15.1 ps flat, with it 37.4 and 37.1.
+export SETUP_SLACK_MARGIN     = 30
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
