@@ -147,8 +147,14 @@ level-groute: level-place $(STAMPS)/route
 	$(ORFS) grt
 	@grep -h -A12 'Final congestion report' $(OUT)/orfs/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log
 
+# The flow's make merges the GDS again on every call, and each merge differs
+# in its time stamps, which sign-off takes as a new layout. A stage whose
+# inputs change is removed above, so an existing final GDS is current; it is
+# merged again only when a macro GDS is newer.
 level-route: level-place $(STAMPS)/route
-	$(ORFS) finish
+	@if [ ! -f $(RESULTS)/6_final.gds ]$(foreach gds,$(ADDITIONAL_GDS), || [ $(gds) -nt $(RESULTS)/6_final.gds ]); then \
+	  $(ORFS) finish; \
+	fi
 	@if [ ! -f $(OUT)/route/timing.rpt ] || [ $(RESULTS)/6_final.odb -nt $(OUT)/route/timing.rpt ]; then \
 	  ROUTE_OUT=$(OUT)/route $(ORFS) run RUN_SCRIPT=flow/common/route_report.tcl \
 	    RUN_LOG_NAME_STEM=6_9_route_report > /dev/null; \
