@@ -77,6 +77,15 @@ check-flat-%: route-djd_decoder route-djd_tile
 	sta -threads 4 -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_$*.log 2>&1; \
 	status=$$?; grep -v '^Warning' $(BUILD)/checks/flat_$*.log; exit $$status
 
+.PHONY: flat-excerpt
+# The four runs' group lines, written to runs/ from their logs.
+flat-excerpt:
+	{ echo "Written by make flat-excerpt from the logs of make check-flat" \
+	    "(scripts/flat_timing.tcl) on the layouts of commit $$(git rev-parse --short HEAD)."; \
+	  for run in $(FLAT_RUNS); do echo; grep -v '^Warning' $(BUILD)/checks/flat_$$run.log \
+	    | sed -n '/^flat timing:/,$$p'; done; } > runs/excerpts/flat_timing.txt
+	grep -c 'FLAT TIMING' runs/excerpts/flat_timing.txt | grep -qx 4
+
 .PHONY: flat-timing-selftest
 # Flat timing fails where the top's netlist has no tiles.
 flat-timing-selftest:

@@ -66,6 +66,9 @@ read_spef $top_spef
 foreach tile $tiles {
   read_spef -path $tile $tile_spef
 }
+# Port budgets count from the mean clock arrival at the registers, as in
+# the flow after the tree and in sign-off.
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -199,13 +202,33 @@ set all_high [tcl::mathfunc::max {*}$flop_high]
 lappend lines [format "%-34s %6s %9.1f %9.1f %8.1f" "flops in all tiles" "" $all_low $all_high \
   [expr {$all_high - $all_low}]]
 group_line "SRAM clock pins" $sram_pins
-group_line "registers from input ports" [get_pins [lsort -unique $input_regs]]
-group_line "registers to output ports" [get_pins [lsort -unique $output_regs]]
-lassign [group_line "top registers, all" [get_pins $top_regs]] top_low top_high
+
+# Register groups of the top, split by the clock that reaches them.
+proc by_clock {pins} {
+  set groups {}
+  foreach pin $pins {
+    set clocks [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]
+    dict lappend groups [join [lsort $clocks] ,] $pin
+  }
+  return $groups
+}
+foreach {label pins} [list "registers from input ports" [lsort -unique $input_regs] \
+                           "registers to output ports" [lsort -unique $output_regs] \
+                           "top registers" $top_regs] {
+  dict for {clock clock_pins} [by_clock $pins] {
+    set range [group_line "$label, $clock" [get_pins $clock_pins]]
+    if {$label eq "top registers" && $clock eq "clk"} {
+      lassign $range top_low top_high
+    }
+  }
+}
+if {![info exists top_high]} {
+  give_up "no top register on clk"
+}
 foreach line $lines {
   puts $line
 }
 puts ""
-puts [format "top registers against tile flops: %.1f ps (latest tile flop less latest top register)" \
+puts [format "tile flops against top registers on clk: %.1f ps (latest tile flop less latest top register)" \
   [expr {$all_high - $top_high}]]
 puts "CLOCK REPORT DONE"

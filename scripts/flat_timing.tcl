@@ -124,7 +124,20 @@ if {$tile_spef ne ""} {
   lappend parasitics "tile wires ideal"
 }
 
+# Port budgets count from the mean clock arrival at the registers once the
+# top has its tree, as in the flow after the tree and in sign-off.
+if {$top_spef ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
+
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, which would leave the tiles' gated flops untimed in shift mode.
+# Shift mode is therefore timed with the scan enable free: scan and
+# functional paths are timed together at the shift clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # The clocks are propagated only once the top has its own tree. Before
 # that one top buffer would drive every register and all twelve tile trees,
