@@ -121,6 +121,11 @@ clock-report-selftest:
 	  sta -threads 4 -exit scripts/clock_report.tcl > $(BUILD)/checks/clock_selftest.log 2>&1
 	grep -q 'CLOCK REPORT FAIL' $(BUILD)/checks/clock_selftest.log
 
+.PHONY: check-bumps
+# The top's feed points are the ones that their generator writes.
+check-bumps:
+	python3 scripts/bump_sources.py --check signoff/djd_decoder.toml
+
 .PHONY: check-model
 check-model:
 	bash model/run_check.sh ties
@@ -143,6 +148,7 @@ check-selftest:
 	  sta -exit scripts/check_fanout.tcl > $(BUILD)/checks/fanout_selftest.log 2>&1
 	scripts/check_floorplan_selftest.sh
 	$(MAKE) clock-report-selftest flat-timing-selftest
+	! python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad.toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -157,7 +163,7 @@ ci:
 	signoff run signoff/djd_tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/djd_decoder.toml --only coverage --out $(BUILD)/signoff/ci_cov_decoder
 	signoff run signoff/djd_tile.toml --only coverage --out $(BUILD)/signoff/ci_cov_tile
-	$(MAKE) check-model
+	$(MAKE) check-model check-bumps
 	$(MAKE) route-djd_tile views-djd_tile
 	$(MAKE) check-flow-djd_tile
 	$(MAKE) route-djd_decoder

@@ -89,14 +89,14 @@ and the block LEF.
 The block has one supply, VDD and VSS, at 0.7 V nominal. The top carries it on
 a mesh of M8 and M9 straps, which reaches down to the tiles' M5 pins and the
 macros through via stacks. The M9 straps are 1.6 um wide and run north to
-south, with a pitch of 10.8 um for each net. The M8 straps run east to west in
-VDD and VSS pairs on a 10.936 um pitch, and one pair lies across the middle of
-every tile.
+south, with a pitch of 5.4 um for each net. The M8 straps are 0.8 um wide and
+run east to west in VDD and VSS pairs on a 5.468 um pitch, and one pair lies
+across the middle of every tile.
 
 The supply is fed through bumps on the M9 straps, not along every strap. Each
 bump is 16 um square and lies centred on an M9 strap of its own net. The bumps
 of each net form a 43.2 um square grid, and the VSS grid is displaced from the
-VDD grid by 16.2 um east and 21.6 um south, as the following table gives.
+VDD grid by 13.5 um east and 21.6 um south, as the following table gives.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ VDD grid by 16.2 um east and 21.6 um south, as the following table gives.
      - Bump centres, y (um)
      - Count
    * - VDD
-     - 20.36 + 43.2 i, i = 0 to 13
+     - 23.06 + 43.2 i, i = 0 to 13
      - 32.4 + 43.2 j, j = 0 to 6
      - 98
    * - VSS
@@ -115,8 +115,9 @@ VDD grid by 16.2 um east and 21.6 um south, as the following table gives.
      - 10.8 + 43.2 j, j = 0 to 6
      - 98
 
-For the IR-drop analysis each bump is taken as three feed points on its strap,
-at its centre and 6.4 um north and south of it.
+Each bump covers three M9 straps of its net, its own and those 5.4 um east
+and west. For the IR-drop analysis it is taken as five feed points on each of
+them, at its centre row and 3.2 um and 6.4 um north and south of it.
 
 Static IR drop within the block is at most 3% of the supply on each rail,
 counted from the feed points. It is shared as 2.0% in the top and 1.0% in the

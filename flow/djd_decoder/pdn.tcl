@@ -21,13 +21,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # which puts each net's nearest cut row about 0.37 um from the pin's middle;
 # at 1.6 um wide and 1.0 um apart it was about 1 um, along a thin pin. The
 # pitch of 5.468 um keeps the M8 area of the wider straps.
+#
+# M9 is thin, so each net has a strap every 5.4 um, and a 16 um bump
+# covers three straps of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 5.468 -offset 1.106
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
