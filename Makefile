@@ -143,6 +143,7 @@ check-flow-%:
 .PHONY: check-selftest
 check-selftest:
 	! scripts/check_flow.sh djd_tile route tests/cases/flow_bad tests/cases/flow_bad/route_drc.rpt
+	! scripts/check_flow.sh djd_tile route tests/cases/flow_unrouted tests/cases/flow_unrouted/route_drc.rpt
 	! FANOUT_LIBS="$(SS_LIBS)" FANOUT_NETLIST=$(BUILD)/djd_tile/synth/djd_tile.v \
 	  FANOUT_TOP=djd_tile FANOUT_PATTERNS=flow/djd_tile/fanout.patterns FANOUT_LIMIT=3 \
 	  sta -exit scripts/check_fanout.tcl > $(BUILD)/checks/fanout_selftest.log 2>&1

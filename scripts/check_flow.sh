@@ -4,9 +4,9 @@
 # ============================================================================
 #
 # Usage: scripts/check_flow.sh LEVEL STAGE [REPORT_DIR [DRC_REPORT]]
-# STAGE is place or route. Negative setup or hold slack, or any router
-# violation, fails unless signoff/pending lists LEVEL-STAGE-slack or
-# LEVEL-route-drc.
+# STAGE is place or route. Negative setup or hold slack, any router
+# violation or any unrouted net fails unless signoff/pending lists
+# LEVEL-STAGE-slack, LEVEL-route-drc or LEVEL-route-unrouted.
 
 set -u
 
@@ -64,6 +64,23 @@ if [ "$stage" = route ]; then
     else
       echo "flow $level route: $violations router violations"
     fi
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Unrouted nets
+# ----------------------------------------------------------------------------
+
+if [ "$stage" = route ]; then
+  unrouted=$(awk '/^unrouted nets/ {print $3}' "$report_dir/unrouted.rpt" 2>/dev/null)
+  if [ -z "$unrouted" ]; then
+    echo "flow $level route: no unrouted net report $report_dir/unrouted.rpt"
+    status=1
+  elif [ "$unrouted" -gt 0 ] && ! listed "$level-route-unrouted"; then
+    echo "flow $level route: $unrouted unrouted nets, not listed"
+    status=1
+  else
+    echo "flow $level route: $unrouted unrouted nets"
   fi
 fi
 

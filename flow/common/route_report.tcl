@@ -1,5 +1,5 @@
 # ============================================================================
-# route_report.tcl      Routed timing at both corners, area and cell mix
+# route_report.tcl      Routed timing, unrouted nets, area and cell mix
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -52,3 +52,27 @@ set mix [open $out/cells.rpt w]
 puts $mix [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%)" $cells $flavor(L) $flavor(R) $flavor(SL) \
   [expr {100.0 * $flavor(SL) / $cells}]]
 close $mix
+
+# ----------------------------------------------------------------------------
+# Unrouted nets
+# ----------------------------------------------------------------------------
+
+# A signal net with two or more pins and no wire is unrouted.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set report [open $out/unrouted.rpt w]
+puts $report "unrouted nets [llength $unrouted]"
+foreach name [lrange $unrouted 0 19] {
+  puts $report "  $name"
+}
+close $report
