@@ -57,6 +57,14 @@ check-fanout-djd_decoder: synth-djd_decoder
 	FANOUT_TOP=djd_decoder FANOUT_PATTERNS=flow/djd_decoder/fanout.patterns FANOUT_LIMIT=24 \
 	sta -exit scripts/check_fanout.tcl
 
+.PHONY: check-fanout-routed-djd_tile check-fanout-routed-djd_decoder
+# The same rule on the routed netlists, each level alone.
+check-fanout-routed-djd_tile check-fanout-routed-djd_decoder: check-fanout-routed-%: route-%
+	FANOUT_LIBS="$(SS_LIBS) $(RAM_LIBS) $(if $(findstring decoder,$*),$(TILE_VIEW)/djd_tile_slow.lib)" \
+	FANOUT_NETLIST=$(BUILD)/$*/orfs/results/asap7/$*/base/6_final.v \
+	FANOUT_TOP=$* FANOUT_PATTERNS=flow/$*/fanout.patterns FANOUT_LIMIT=24 \
+	sta -exit scripts/check_fanout.tcl
+
 .PHONY: check-flat
 FF_LIBS   = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT, \
             $(foreach kind,AO INVBUF OA SEQ SIMPLE, \
@@ -173,6 +181,7 @@ ci:
 	$(MAKE) equiv-routed-djd_tile equiv-djd_decoder
 	$(MAKE) check-floorplan-djd_tile check-floorplan-djd_decoder
 	$(MAKE) check-fanout-djd_tile check-fanout-djd_decoder
+	$(MAKE) check-fanout-routed-djd_tile check-fanout-routed-djd_decoder
 	mkdir -p $(BUILD)/checks
 	$(MAKE) check-selftest
 

@@ -85,12 +85,22 @@ proc arrival {pin} {
   return $value
 }
 
-# Minimum, maximum and spread of the arrivals at a list of pins.
+# Minimum, maximum and spread of the arrivals at a list of pins, and the
+# latest pin
 proc spread {pins} {
-  set values [lmap pin $pins { arrival $pin }]
+  set values {}
+  set latest ""
+  foreach pin $pins {
+    set value [arrival $pin]
+    if {$latest eq "" || $value > $latest_value} {
+      set latest [get_full_name $pin]
+      set latest_value $value
+    }
+    lappend values $value
+  }
   set low  [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  return [list [llength $values] $low $high [expr {$high - $low}]]
+  return [list [llength $values] $low $high [expr {$high - $low}] $latest]
 }
 
 set lines {}
@@ -99,13 +109,27 @@ proc group_line {name pins} {
   if {[llength $pins] == 0} {
     give_up "no clock pins for $name"
   }
-  lassign [spread $pins] count low high skew
-  set line [format "%-34s %6d %9.1f %9.1f %8.1f" $name $count $low $high $skew]
+  lassign [spread $pins] count low high skew latest
+  set line [format "%-34s %6d %9.1f %9.1f %8.1f  %s" $name $count $low $high $skew $latest]
   lappend lines $line
   return [list $low $high]
 }
 
-set register_clocks [all_registers -clock_pins]
+# Pins are kept as objects: their names hold brackets, which a second
+# lookup by name would take as patterns.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  lappend register_clocks [list [get_full_name $pin] $pin]
+}
+
+proc clock_pin_of {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  return ""
+}
 
 # ----------------------------------------------------------------------------
 # Tiles
@@ -116,18 +140,27 @@ set flop_low  {}
 set flop_high {}
 set tile_rows {}
 foreach tile $tiles {
-  set root_pins [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"]
-  set root_pins [lsearch -all -inline -not -glob [lmap pin $root_pins { get_full_name $pin }] $tile/clk]
+  set root_pins {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$tile/clk"} {
+      lappend root_pins $pin
+    }
+  }
   if {[llength $root_pins] == 0} {
     give_up "no cell input on the clock net of $tile"
   }
-  set pin_arrival [tcl::mathfunc::min {*}[lmap pin $root_pins { arrival [get_pins $pin] }]]
+  set pin_arrival [tcl::mathfunc::min {*}[lmap pin $root_pins { arrival $pin }]]
   lappend pin_arrivals $pin_arrival
-  set flops [lsearch -all -inline -glob [lmap pin $register_clocks { get_full_name $pin }] $tile/*]
+  set flops {}
+  foreach entry $register_clocks {
+    if {[string match $tile/* [lindex $entry 0]]} {
+      lappend flops [lindex $entry 1]
+    }
+  }
   if {[llength $flops] == 0} {
     give_up "no flops in $tile"
   }
-  lassign [spread [get_pins $flops]] count low high skew
+  lassign [spread $flops] count low high skew
   lappend flop_low $low
   lappend flop_high $high
   lappend tile_rows [format "%-10s %9.1f %9.1f %9.1f %8.1f %9.1f" $tile $pin_arrival \
@@ -140,8 +173,13 @@ foreach tile $tiles {
 
 set sram_pins {}
 foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
-  set pin [get_pins -quiet [get_full_name $cell]/clk]
-  if {[llength $pin] == 0} {
+  set pin ""
+  foreach candidate [get_pins -quiet -of_objects $cell] {
+    if {[string match */clk [get_full_name $candidate]]} {
+      set pin $candidate
+    }
+  }
+  if {$pin eq ""} {
     give_up "[get_full_name $cell] has no clk pin"
   }
   lappend sram_pins $pin
@@ -153,32 +191,49 @@ if {[llength $sram_pins] != 22} {
 # Ports whose fanout is the whole design, clocks, resets and test controls,
 # are left out of the port registers.
 set control_ports {clk hclk rst_n hresetn scan_en test_mode}
-set data_inputs  [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] \
-  "^([join $control_ports |])\$"]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $control_ports} {
+    lappend data_inputs $port
+  }
+}
+
 # The registers that the data inputs reach, and those that reach the
-# outputs, as the ends of their worst paths.
+# outputs, as the ends of their worst paths, by clock
 set input_regs {}
-foreach path_end [find_timing_paths -from [get_ports $data_inputs] -path_delay max \
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1] {
   set end_pin [get_property $path_end endpoint]
   if {[get_property $end_pin is_port]} {
     continue
   }
-  set cell [get_full_name [get_cells -of_objects $end_pin]]
-  foreach clock_pin [get_pins -quiet $cell/CLK] {
-    lappend input_regs [get_full_name $clock_pin]
+  set clock_pin [clock_pin_of [get_cells -of_objects $end_pin]]
+  if {$clock_pin ne ""} {
+    dict set input_regs [get_name [get_property $path_end endpoint_clock]] \
+      [get_full_name $clock_pin] $clock_pin
   }
 }
 set output_regs {}
 foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1] {
   set start_pin [get_property $path_end startpoint]
-  if {![get_property $start_pin is_port]} {
-    lappend output_regs [get_full_name $start_pin]
+  if {[get_property $start_pin is_port]} {
+    continue
+  }
+  set clock_pin [clock_pin_of [get_cells -of_objects $start_pin]]
+  if {$clock_pin ne ""} {
+    dict set output_regs [get_name [get_property $path_end startpoint_clock]] \
+      [get_full_name $clock_pin] $clock_pin
   }
 }
-set top_regs [lsearch -all -inline -not -glob [lmap pin $register_clocks { get_full_name $pin }] u_tile_*]
-set top_regs [lsearch -all -inline -not -regexp $top_regs {^u_tile_\d+/}]
+set top_regs {}
+foreach entry $register_clocks {
+  if {![regexp {^u_tile_\d+/} [lindex $entry 0]]} {
+    set pin [lindex $entry 1]
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    dict set top_regs [join [lsort $clocks] ,] [lindex $entry 0] $pin
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -203,21 +258,12 @@ lappend lines [format "%-34s %6s %9.1f %9.1f %8.1f" "flops in all tiles" "" $all
   [expr {$all_high - $all_low}]]
 group_line "SRAM clock pins" $sram_pins
 
-# Register groups of the top, split by the clock that reaches them.
-proc by_clock {pins} {
-  set groups {}
-  foreach pin $pins {
-    set clocks [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]
-    dict lappend groups [join [lsort $clocks] ,] $pin
-  }
-  return $groups
-}
-foreach {label pins} [list "registers from input ports" [lsort -unique $input_regs] \
-                           "registers to output ports" [lsort -unique $output_regs] \
-                           "top registers" $top_regs] {
-  dict for {clock clock_pins} [by_clock $pins] {
-    set range [group_line "$label, $clock" [get_pins $clock_pins]]
-    if {$label eq "top registers" && $clock eq "clk"} {
+foreach {label groups} [list "registers from input ports" $input_regs \
+                             "registers to output ports" $output_regs \
+                             "top registers and SRAMs" $top_regs] {
+  foreach clock [lsort [dict keys $groups]] {
+    set range [group_line "$label, $clock" [dict values [dict get $groups $clock]]]
+    if {$label eq "top registers and SRAMs" && $clock eq "clk"} {
       lassign $range top_low top_high
     }
   }
@@ -229,6 +275,6 @@ foreach line $lines {
   puts $line
 }
 puts ""
-puts [format "tile flops against top registers on clk: %.1f ps (latest tile flop less latest top register)" \
+puts [format "tile flops against top registers and SRAMs on clk: %.1f ps (latest tile flop less latest top sink)" \
   [expr {$all_high - $top_high}]]
 puts "CLOCK REPORT DONE"
