@@ -1127,10 +1127,11 @@ module djd_tb;
   // joint stays along the diagonal and then by template stays along that
   // frame. Its joint stays lie where the band follows the end of the
   // complement and shifts on every diagonal.
-  task automatic send_joint_stay_read(int complement_length, int state, int value);
+  task automatic send_joint_stay_read(int complement_length, int state, int value,
+                                     int template_extra = 17);
     frame_t template_frames[$];
     frame_t complement_frames[$];
-    flat_read(complement_length + 17, complement_length, state, value, template_frames,
+    flat_read(complement_length + template_extra, complement_length, state, value, template_frames,
               complement_frames);
     complement_frames[complement_length - 1][8*state +: 8] = 8'(value + 60);
     send_read(template_frames, complement_frames);
@@ -1139,9 +1140,29 @@ module djd_tb;
                              expect_queue[$].count));
   endtask
 
+  // With the template 40 frames longer the band still shifts on every
+  // diagonal when the path reaches the end of the complement. The last joint
+  // stay then enters (Nc - 1, Nc - 1) at p = 0 from (Nc - 2, Nc - 2), so that
+  // cell decides its tie at p = 1.
+  task automatic send_edge_tie_read(int complement_length, base_t base, int value);
+    int diagonal;
+    int position;
+    send_joint_stay_read(complement_length, 5 * base, value, 40);
+    diagonal = 2 * complement_length - 4;
+    position = complement_length - 2 - expect_queue[$].lo[diagonal];
+    if (position != 1)
+      report_error($sformatf("edge tie read: cell (%0d, %0d) at p = %0d in the model, 1 intended",
+                             complement_length - 2, complement_length - 2, position));
+  endtask
+
   int tie_shapes[4][2] = '{'{19, 19}, '{26, 13}, '{13, 26}, '{11, 9}};
   int stay_lengths[3]  = '{36, 28, 44};
   int stay_values[3]   = '{30, 40, 20};
+
+  // The tie at p = 1 is between metrics of 2 * value * (Nc - 2), which take
+  // several bit patterns, two of them negative.
+  int edge_lengths[5]  = '{36, 28, 44, 30, 23};
+  int edge_values[5]   = '{30, 40, 24, -12, -7};
 
   task automatic test_wrap();
     table_t words;
@@ -1192,6 +1213,14 @@ module djd_tb;
       for (int lane = 0; lane < 4; lane++)
         send_joint_stay_read(stay_lengths[r], 5 * lane, stay_values[r]);
     wait_idle();
+
+    // homopolymer ties at p = 1
+    for (int base = 0; base < 4; base++) begin
+      homopolymer_tie_table(base_t'(base), words);
+      load_table(words);
+      foreach (edge_lengths[r]) send_edge_tie_read(edge_lengths[r], base_t'(base), edge_values[r]);
+      wait_idle();
+    end
   endtask
 
   // --------------------------------------------------------------------------

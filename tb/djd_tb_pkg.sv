@@ -20,6 +20,7 @@ package djd_tb_pkg;
     logic [15:0] score;
     logic [15:0] count;
     logic        end_valid;
+    int          lo[$];
     djd_model_pkg::djd_entry_t window_best[$];
   endclass
 
@@ -40,6 +41,7 @@ package djd_tb_pkg;
       expected.score = read.score;
       expected.count = read.count;
       expected.end_valid = read.end_valid;
+      expected.lo = read.lo;
       expected.window_best = read.window_best;
     endfunction
 
@@ -131,6 +133,14 @@ package djd_tb_pkg;
   // one base, so that shift ties with both stays in that base's homopolymer state.
   function automatic void tie_table(base_t base, output table_t words);
     int scores[7] = '{-100, -100, -100, -100, -100, 0, 0};
+    scores[1 + base] = 0;
+    code_table(scores, words);
+  endfunction
+
+  // Joint stays and the joint shift from one base free, everything else
+  // expensive, so that the two tie in that base's homopolymer state
+  function automatic void homopolymer_tie_table(base_t base, output table_t words);
+    int scores[7] = '{0, -100, -100, -100, -100, -100, -100};
     scores[1 + base] = 0;
     code_table(scores, words);
   endfunction
