@@ -144,7 +144,7 @@ bench:
 	bash tb/run.sh
 
 .PHONY: check-flow-djd_tile check-flow-djd_decoder
-check-flow-%:
+check-flow-djd_tile check-flow-djd_decoder: check-flow-%:
 	scripts/check_flow.sh $* route
 
 # The project's checks each fail on a known bad input.
