@@ -83,7 +83,8 @@ are given in the following table, the most severe first.
        one-hot source leaves.
      - Fanout script on the synthesized and final netlists, equivalence,
        steering path slack in flat timing
-     - fanout check: pass (19, 8); flat timing top-a: steering pass
+     - fanout check: pass (19, 8); flat timing top-c: steering pass,
+       worst stage 46.3 ps at SS
    * - R6
      - A core reset during a held slot never reached the loop registers,
        whose clock gates stayed closed. Valid bits, steering history,
@@ -171,12 +172,14 @@ given in the following table.
        which hold about 288,000 of the 320,000 cells. Only the SRAMs' 74 mW
        was given.
      - medium
-     - settled
+     - fixed
      - Sign-off takes each tile's power from the tile's own run, as the
-       power of a hardened block, into the top's IR drop.
+       power of a hardened block, into the top's IR drop. The top's M8
+       pairs are centred on each tile's middle, the tile's M5 pins are
+       0.216 um wide, and M9 has a strap of each net every 5.4 um.
      - IR drop in the top's sign-off run
-     - top-b: each tile counted with its own 22.4 mW; the drop fails (3.50%
-       and 3.79% against 2.0%), listed
+     - top-c: each tile counted with its own 22.9 mW; 1.39% (VDD) and
+       1.53% (VSS) against 2.0%, pass (top-b: 3.50% and 3.79%, failed)
    * - 3
      - The first two bases of every read were never output, because the
        origin's code ended traceback without a base.

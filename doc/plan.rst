@@ -1271,16 +1271,18 @@ them are named in the following table, and their records give the details.
    * - Top cells, flops and cell area
      - 22,071 cells, 5,844 flops, 3,170 um2 (run top-a)
    * - Cells after routing
-     - tile 31,558; top's own 45,506; block 422,537 (runs tile-b, top-b)
+     - tile 31,954; top's own 45,188; block 428,636 (runs tile-c, top-c)
    * - Steering leaf registers in a tile
      - 229 in the RTL (section 7.4)
    * - SLVT share of cells
-     - tile 14.8%, top's own 10.6%, block 14.5% (runs tile-a, top-b)
+     - tile 14.6%, top's own 14.9%, block 14.6% (runs tile-c, top-c)
    * - Tile outline at 68%
-     - 76.032 x 102.6 um die, 68.3% after routing (run tile-b)
+     - 76.032 x 102.6 um die, 68.3% after routing (run tile-c); derived in
+       Outline figures, section Tile
    * - Die outline at 62%
-     - 619.92 x 308.88 um (2.01:1), 62.3% with tile and macro footprints
-       (run top-a)
+     - 619.92 x 308.88 um (2.01:1), 63.0% with tile and macro footprints
+       after routing (run top-c); 62% and 2:1 give 621.43 x 313.20 um (outline
+       figures)
    * - Scan chain lengths, tile and top
      - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,630, 1,630, 1,631
        (clk) and 951 (hclk)
