@@ -20,4 +20,8 @@ top-a          top      d15d753    placed       -13.6    -13.6    +1.3       \- 
 top-a          top      d15d753    groute       +29.3    0        +10.0      0       \-     \-
 top-b          top      11ce932    sign-off     +30.0    0        +5.7 FF    0       0      SIGNOFF FAIL (IR, LVS, lists)
 top-b          top      f44c7a2    routed       +10.4    0        +8.9       0       0      45,506 cells
+tile-c         tile     2cb66f4    routed       +15.9    0        +3.0       0       0      5,226 (31,954 cells)
+tile-c         tile     582172e    sign-off     +33.6    0        +2.5 FF    \-      0      SIGNOFF PASS
+top-c          top      4979c4c    routed       +45.8    0        +8.7       0       0      45,222 cells
+top-c          top      4979c4c    sign-off     +42.8    0        +6.9 FF    0       0      SIGNOFF PASS (second run)
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

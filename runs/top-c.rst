@@ -73,5 +73,8 @@ mutants                     pass, six survivors listed in the report
 ==========================  ========================================
 
 The DRC row was removed and the whole run repeated on the same layout with
-the testbench of commit 4584b32; its result is given in the README and in
+the testbench of commit 4584b32 (about 110 minutes, beside a run of
+continuous integration). It gave SIGNOFF PASS with 29 checks passed and the
+same figures; survivor 0 of the first run's draw was caught, and five
+survivors remained (runs/mutants.rst). The report's key lines are in
 runs/excerpts/djd_decoder_signoff.txt.
