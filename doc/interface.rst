@@ -472,8 +472,10 @@ No port accepts a transfer while the logic behind it is in reset. The
 stream handshake outputs ``tpl_axis_tready``, ``cpl_axis_tready`` and
 ``base_axis_tvalid`` go low when ``rst_n`` falls, without waiting for a clock
 edge, and stay low until at least the second rising edge of ``clk`` after
-``rst_n`` rises. Both ``tready`` outputs are high again within four ``clk``
-cycles after ``rst_n`` rises. The AHB slave takes no transfer while
+``rst_n`` rises. Both ``tready`` outputs are high again at the fourth rising
+edge of ``clk`` after ``rst_n`` rises, and not before it: the release passes
+the two synchronizer stages and the registered reset copy, and ``tready`` is
+registered. The AHB slave takes no transfer while
 ``hresetn`` is low, and serves a transfer whose address phase is in the first
 ``hclk`` cycle after ``hresetn`` rises.
 

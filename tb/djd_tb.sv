@@ -331,10 +331,14 @@ module djd_tb;
       reset_age <= 0;
       release_age <= release_age + 1;
 
-      // Handshakes stay off for the first edge after the release, and the
-      // empty buffers take beats again within four cycles
+      // Handshakes stay off for the first edge after the release. The
+      // synchronizer's two stages, the registered reset copy and the tready
+      // register put the empty buffers' tready back at the fourth edge.
       if (release_age == 0 && !test_mode && (tpl_axis_tready || cpl_axis_tready || base_axis_tvalid))
         report_error("stream handshake enabled at the first edge after the core reset");
+      if (release_age == 3 && !test_mode && (tpl_axis_tready || cpl_axis_tready))
+        report_error($sformatf("tready back at the third edge after the core reset (tpl %b cpl %b)",
+                               tpl_axis_tready, cpl_axis_tready));
       if (release_age == 4 && (!tpl_axis_tready || !cpl_axis_tready))
         report_error($sformatf("tready not back four cycles after the core reset (tpl %b cpl %b)",
                                tpl_axis_tready, cpl_axis_tready));
@@ -862,6 +866,8 @@ module djd_tb;
     int template_start;
     int complement_start;
     int checked;
+    int release_points[4];
+    release_points = '{10, clk_high_ps / 2, clk_high_ps + 10, clk_high_ps + clk_low_ps - 10};
     typical_table(words);
     bring_up(words);
 
@@ -942,6 +948,20 @@ module djd_tb;
       ahb_write(ADDR_CTRL, 32'h1);
       wait_commit();
       send_random_read(30, 34);
+      wait_idle();
+    end
+
+    // release at points across the clock period, with beats offered
+    foreach (release_points[r]) begin
+      send_random_read(40, 36);
+      wait_sent(0, 12);
+      @(posedge clk);
+      core_reset_assert();
+      send_random_read(22, 26);
+      while (reset_age < 16) @(posedge clk);
+      #(release_points[r] * 1ps);
+      rst_n = 1'b1;
+      recover_after_core_reset(words);
       wait_idle();
     end
 
@@ -1155,6 +1175,24 @@ module djd_tb;
                              complement_length - 2, complement_length - 2, position));
   endtask
 
+  // With Nt = Nc = BAND/2 + 1 rule 1 holds the band still, so cell (i, i)
+  // lies at p = i + BAND/2 - 1 and the last joint stays of the read fall in
+  // tile 11. Every joint stay adds the same score, so the model's score shows
+  // that the path is all joint stays.
+  task automatic send_diagonal_read(int state, int value, int stay);
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    int length;
+    logic [15:0] intended;
+    length = BAND / 2 + 1;
+    flat_read(length, length, state, value, template_frames, complement_frames);
+    send_read(template_frames, complement_frames);
+    intended = 16'(2 * value * length + stay * (length - 1));
+    if (expect_queue[$].score !== intended)
+      report_error($sformatf("diagonal read in state %0d: model score %h, %h intended", state,
+                             expect_queue[$].score, intended));
+  endtask
+
   int tie_shapes[4][2] = '{'{19, 19}, '{26, 13}, '{13, 26}, '{11, 9}};
   int stay_lengths[3]  = '{36, 28, 44};
   int stay_values[3]   = '{30, 40, 20};
@@ -1163,6 +1201,9 @@ module djd_tb;
   // several bit patterns, two of them negative.
   int edge_lengths[5]  = '{36, 28, 44, 30, 23};
   int edge_values[5]   = '{30, 40, 24, -12, -7};
+
+  // 8'h55 and 8'hAA, which between them set every bit of a score
+  int stay_patterns[2] = '{85, -86};
 
   task automatic test_wrap();
     table_t words;
@@ -1213,6 +1254,15 @@ module djd_tb;
       for (int lane = 0; lane < 4; lane++)
         send_joint_stay_read(stay_lengths[r], 5 * lane, stay_values[r]);
     wait_idle();
+
+    // every bit of the joint stay score in each state at the high band end
+    foreach (stay_patterns[r]) begin
+      scores = '{stay_patterns[r], -128, -128, -128, -128, -128, -128};
+      code_table(scores, words);
+      load_table(words);
+      for (int state = 0; state < 16; state++) send_diagonal_read(state, 40, stay_patterns[r]);
+      wait_idle();
+    end
 
     // homopolymer ties at p = 1
     for (int base = 0; base < 4; base++) begin
