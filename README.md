@@ -63,9 +63,9 @@ fails on the case, ACGG against ACG). Sign-off gives SIGNOFF PASS at both
 levels, but the design is not signed off while this project check fails;
 its fix needs a third window of traceback memory or half-rate interleaved
 writes, an architecture change that has not been made. The top's utilization after routing, 63.0%, is
-one point over the specification's 62%. Four surviving mutants of the
-tile's draw are recorded as equivalent, with their reasons, in
-[runs/mutants.rst](runs/mutants.rst).
+one point over the specification's 62%. Four surviving mutants of each
+level's draw are recorded as equivalent, with their reasons, in
+[runs/mutants.rst](runs/mutants.rst); the others are answered by new tests.
 
 ## RTL freeze
 
@@ -97,7 +97,8 @@ sign-off, equivalence of their last netlists, and the project's own checks
 (floorplan and scan targets, the 24-load rule on the synthesized and routed
 netlists, flow slack, router violations and unrouted nets against the
 pending list, and each check's failure on a bad input). A run from a fresh
-clone of commit 8f59161 with an empty HOME passed in 28 minutes.
+clone with an empty HOME, on the code and testbench of commit 396dd6c,
+passed in 31 minutes.
 
 `make signoff-djd_tile` and `make signoff-djd_decoder` run a whole
 sign-off. Flat timing of the routed levels is `make check-flat` (both modes
