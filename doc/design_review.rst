@@ -155,18 +155,18 @@ given in the following table.
        boundary. With Nt = Nc = 40 the output has two copies of a base where
        the best path has one.
      - high
-     - open
-     - None. The design keeps independent 64-diagonal windows, each traced
-       from its band best. The model's check finds windowed and whole-read
-       traceback different in 8,684 of 14,561 random reads of more than one
-       window, and on the case (ACGG against ACG). A merge segment would
-       only reduce the differences. Two banks of single-port macros written
-       in every cycle cannot hold a window being written, one being merged
-       and one being emitted, so a fix needs a third window of traceback
-       memory or half-rate interleaved writes.
-     - The reference model's seam check, which shows the duplicate and
-       fails as a listed miss
-     - run, fails
+     - fixed in part
+     - Traceback emits 32-diagonal segments, each traced from the band best
+       28 diagonals later, over a store of 128 diagonals with two trace
+       units (specification, section 9). The case now equals whole-read
+       traceback. Random scores need not merge within any depth, and
+       7,624 of 14,561 random reads of 65 diagonals or more still differ
+       (8,684 before). Sequence-derived reads differ in 2 of 2,000, which
+       stay listed as open.
+     - The reference model's seam, inband and sequence checks, and the
+       bench's seam and sequence runs against the model
+     - model seam: pass; model sequence: 2 of 2,000 differ (open);
+       bench review,seam and sequence: pass
    * - 2
      - The top's IR-drop budget omitted the current of the twelve tiles,
        which hold about 288,000 of the 320,000 cells. Only the SRAMs' 74 mW
@@ -201,3 +201,94 @@ given in the following table.
      - Testbench: TABLE writes and a second commit while BUSY, checking the
        response and the table
      - bench commit, reset_ahb: pass
+
+========================================================================
+3  Review of the segment traceback
+========================================================================
+
+The traceback that replaced independent windows was reviewed against the
+requirements and the specification alone. The reviewer worked the span of
+back-to-back reads, read ends at every offset of a segment, a full output
+during a trace, both units needing one bank, short reads, the reversal
+buffer depth and the output order with a slot-level simulation of the
+specification's rules. The findings and their fixes are given in the
+following table, the most severe first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - T1
+     - A read with D = 188 and the output held from its start. Segments 2
+       and 3 wait to emit, segment 4 is captured in slot D + 3 into the
+       request register, and the final band best is captured one slot
+       later into the same full register, so a segment or the final trace
+       and its score beat are lost. It happens for every D of 60 or more
+       with D mod 32 = 28.
+     - high
+     - A capture slot is held unless the register is sure to be empty at
+       the capture: the waiting request cannot pass to its unit, or the
+       slot before also captures for a unit that is still tracing
+       (section 9.3).
+     - Bench seam run: read ends at every offset of a segment and outputs
+       held during traces, against the model. Reads of D = 188 to 191
+       behind a held output, run on a copy of the bench, passed before the
+       fix as well, so no run shows that the fault was in the design.
+     - seam: pass
+   * - T2
+     - The drain slots were said to advance without any traceback hold,
+       but the final capture is always in a drain slot, so the fault of T1
+       also occurs for D mod 32 = 29 to 31.
+     - medium
+     - A drain slot that captures obeys the capture hold (section 6.3).
+     - As T1
+     - seam: pass
+   * - T3
+     - The drain slots were said to make no decision writes, but the words
+       of diagonals D - 1 and D fall in the first two of them. Without them
+       the final trace would read stale words.
+     - medium
+     - The specification states that exactly the words of diagonals 0 to D
+       are written, whatever the slot, and that preload and drain slots
+       write none of their own (sections 6.3 and 8.2). The design already
+       wrote them so.
+     - Every bench read's final trace against the model
+     - all twelve runs: pass
+   * - T4
+     - Section 9 addressed the store and the shift history with the read's
+       own diagonal d, where both are indexed by the number n counted
+       across reads. A read that follows one with D = 99 would read the
+       wrong words.
+     - medium
+     - The read's diagonal 0 has the number N0, and steps read
+       2 * ((N0 + d) mod 128) + s[3] and the shifts of N0 + d - 1 and
+       N0 + d - 2 (sections 8.2, 9.1 and 9.2). The design already counted
+       n so.
+     - Back-to-back reads in every bench run against the model
+     - all twelve runs: pass
+   * - T5
+     - With the output ready, a read with D mod 32 = 29 had one drain slot
+       held, because the capture hold read the request register's full
+       bit in the cycle in which the waiting request passed to its unit.
+     - low
+     - Removed by the capture hold of T1, which counts a request that
+       passes in the cycle of the decision as gone.
+     - Throughput run, 4.00 cycles a diagonal on sequence-derived reads
+       and on reads of single-strand stays
+     - workload: pass
+   * - T6
+     - Section 9.4 counted 17 bases for a unit's previous trace, which can
+       be a final trace of 31 bases and a score beat, left out that a final
+       trace emits from its first step, and said that the store rule holds
+       run slots between reads, which it never does with the output ready.
+     - low
+     - The three statements are corrected (section 9.4).
+     - None needed
+     - none
+

@@ -285,12 +285,15 @@ The sequencer runs each read through the states in the following table.
        to -18 when diagonal 0 starts.
    * - RUN
      - Diagonals 0 to D. A slot is held unless both feeders report their next
-       two injections ready, and, when the slot starts a traceback window,
-       unless the bank that it writes is free. Slot D injects no frame.
+       two injections ready, and while traceback holds it (section 9.3).
+       Slot D injects no frame.
    * - DRAIN
      - Four slots that advance without the frame condition, with no
-       injection and no decision writes. The band best of D is captured in
-       the last of them, and the feeders then drop the read.
+       injection and no decision words of their own. The words of diagonals
+       D - 1 and D are written in the first two of them (section 8.2). A
+       drain slot that captures a band best obeys the capture hold of
+       section 9.3. The band best of D is captured in the last of them, and
+       the feeders then drop the read.
 
 When no slot is held, a read whose final diagonal is D takes 9 preload
 slots, D + 1 run slots and 4 drain slots, four cycles each. The feeders
@@ -505,8 +508,8 @@ macros are listed in the following table.
    * - Traceback banks
      - fakeram_256x64 (16.72 x 42 um)
      - 18
-     - Two banks of nine, one 432-bit word per loop cycle, 48 of the 64
-       bits of each macro used
+     - Two banks of nine, alternating by phase, one 432-bit word per loop
+       cycle, 48 of the 64 bits of each macro used
 
 8.1  Frame buffers
 ------------------
@@ -556,17 +559,54 @@ is registered and counts a beat in every cycle in which it is high, taken or
 not, so it never depends on ``tvalid``. It falls before the buffer or the
 queue of read ends could overflow.
 
-8.2  Traceback banks
+8.2  Traceback store
 --------------------
 
 Each loop cycle of diagonals 0 to D writes the 432 decision bits of one
 phase, three bits for each of the 36 cells and 4 lanes, into one word of the
-nine macros of a bank. Diagonal n, phase k, is written at address
-4 * (n mod 64) + k. The banks alternate at each window end (section 9), in
-the order of windows and reads, so a read's last window and the next read's
-first window use different banks. The writer writes each word once, after
-the loop edge that captured it, so a held slot does not write a word
-twice.
+nine macros of a bank. The diagonal number n counts run slots from the last
+core reset, across reads, so that back-to-back reads share the store without
+any bank changing hands. Diagonal d of a read has the number n = N0 + d,
+where N0 is the number of its diagonal 0. Exactly the words of diagonals 0
+to D are written, whatever the state of the slot in which they fall, and
+preload and drain slots write no words of their own. Phase k of diagonal n is written to bank k mod 2 at
+address 2 * (n mod 128) + k div 2. Each bank therefore holds two phases of
+the last 128 diagonals, and the store holds all four phases of them. The
+writer writes each word once, in the second cycle after the loop edge that
+captured it, so a held slot does not write a word twice.
+
+The word of phase k is written in a cycle whose phase counter is k + 2
+(mod 4). Bank 0 is therefore written only in cycles of phase 0 and 2, and
+bank 1 only in cycles of phase 1 and 3, and each bank is free for a trace
+read in every other cycle, whether or not the array advances. The cycles
+are shared between the two trace units as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Cycle phase
+     - Bank written
+     - Bank free
+     - Trace unit reading
+   * - 0
+     - 0
+     - 1
+     - unit 0
+   * - 1
+     - 1
+     - 0
+     - unit 0
+   * - 2
+     - 0
+     - 1
+     - unit 1
+   * - 3
+     - 1
+     - 0
+     - unit 1
+
+Each unit can so read either bank once in every slot.
 
 The nine macros of a bank form three groups. Group g (0 to 2) holds the four
 tiles 2g, 2g+1, 10-2g and 11-2g, which are the tiles of floorplan columns 2g
@@ -603,33 +643,71 @@ resulting tile order is given in the following table.
      - tile 7
 
 A tile's codes can straddle two macros of a group, but no code does,
-because 48 is a multiple of 3. A traceback step reads the same address in
-all nine macros of the bank.
+because 48 is a multiple of 3. A trace read reads the same address in all
+nine macros of one bank.
+
+The steering unit keeps the shift history, sh(n) for the last 128
+diagonals, at entry n mod 128. The entry is written in phase 3 of the run
+slot of diagonal n, so slot n overwrites the shift of diagonal n - 128. The
+decision words of diagonal n are written in slots n + 1 and n + 2, so the
+history is the first of the two to lose a diagonal.
 
 ========================================================================
 9  Traceback and output
 ========================================================================
 
-9.1  Windows
-------------
+9.1  Segments and traces
+------------------------
 
-A traceback window is 64 diagonals of one read. Window w holds diagonals 64w
-to 64w + 63, and the last window of a read ends at D. While one bank is being
-written, the other is traced from the band best (section 4) of its window's
-last diagonal. At D that is the end cell, the only valid cell. If the band
-best of a window's last diagonal is invalid, the window emits nothing.
+A read's bases are emitted in segments of S = 32 diagonals. Segment j holds
+the read's diagonals 32j to 32j + 31. Diagonals in this section are the
+read's own, d = n - N0 (section 8.2); the store and the shift history are
+indexed by the number n. Its trace starts from the band best
+(section 4) of diagonal e(j) = 32j + 31 + L, the last diagonal of a
+convergence region of L = 28 diagonals after the segment. It steps back
+through the region without emitting, emits the bases of segment j, and stops
+below the segment. A trace that starts in a region where the paths from
+every cell have merged follows the read's best path through its segment, so
+that the segments join without a seam.
 
-The band best of diagonal n is complete in phase 3 of slot n+4, when it is
-captured for a window's last diagonal, which is why a read has four drain
-slots. The sequencer marks a bank busy when a window starts writing it, and
-traceback frees it once the trace has read its last word.
+A segment is traced on its own only when e(j) < D. At the read's final
+diagonal D a final trace starts from the band best of D, which is the end
+cell, and emits everything from the first diagonal that no earlier trace
+covers up to D. With J segments traced on their own, that is diagonals 32J
+to D, and D - 32J <= S - 1 + L = 59 because e(J) >= D. A read with
+D <= 59 has no trace of its own segments, so its final trace is a trace of
+the whole read.
+
+The traces of a read are therefore the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 22 32
+
+   * - Trace
+     - Starts from
+     - Emits diagonals
+     - Stops
+   * - segment j, while e(j) < D
+     - band best of e(j)
+     - 32j to 32j + 31
+     - when the next diagonal is below 32j
+   * - final
+     - band best of D (the end cell)
+     - 32J to D
+     - at the origin's code 7, or below 32J
+
+If the band best of a trace's start diagonal is invalid, the trace emits
+nothing. The final trace also carries the read's score, the band best metric
+of D.
 
 9.2  Steps and bases
 --------------------
 
-A step at (d, p, s) reads the word at address 4 * (d mod 64) + s[3:2] and the
-code of tile p div 3, local cell p mod 3 and lane s[1:0]. The steps are listed
-in the following table.
+A step at (d, p, s) reads the word of bank s[2] at address
+2 * ((N0 + d) mod 128) + s[3], and takes the code of tile p div 3, local
+cell p mod 3 and lane s[1:0]. The shifts sh(d-1) and sh(d-2) are the
+history entries of numbers N0 + d - 1 and N0 + d - 2. The steps are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -654,52 +732,169 @@ in the following table.
      - stop (origin)
      - b2 of s, then b1 of s
 
-The trace stops when the next diagonal is below the window's first diagonal.
-The step that leaves the window has already emitted its base. Bases are
-collected backward and reversed, so each window's bases come out in forward
-order, and windows come out in order. A shift emits its new base b2, and the
-origin emits both of its bases, so each base of the decoded path is output
-once within a window. This settles case 3 of the second review in the
-Horologium-DJD design review, section 2.
+A step emits its bases only when its own diagonal d lies in the diagonals
+that the trace emits. A trace stops after the step whose next diagonal lies
+below its first emitted diagonal, and the step that leaves has already
+emitted its base. Every step of a path therefore belongs to exactly one
+segment, the one that holds its own diagonal, and when the traces of
+neighbouring segments follow one path each of its bases is emitted exactly
+once. A shift emits its new base b2 and the origin emits both of its bases.
 
-A window yields at most 32 bases, because a shift moves back two diagonals.
-The first window of a read yields at most 33, 31 shifts and the two origin
-bases, so the reversal buffer holds 33 entries.
+Bases are collected backward and reversed, so each segment's bases come out
+in forward order. A segment yields at most 16 bases, and the first segment
+of a read at most 17 (15 shifts and the two origin bases). A final trace
+covers at most 60 diagonals and yields at most 31 bases (29 shifts and the
+two origin bases), so each trace unit's reversal buffer holds 31 entries.
 
-The steering unit keeps a shift history for each bank, the shifts of the 64
-diagonals last written to it, newest first. A trace needs no shift from
-before its window, because a step that would use one leaves the window and
-stops.
+A step needs no shift or decision from before the trace's first emitted
+diagonal, because a step that would use one leaves and stops.
 
-Each step reads one word of the nine macros of the bank and moves back one or
-two diagonals, so a window takes at most 64 steps. A step takes three cycles
-(address, read and decode), so a trace takes at most 192 cycles and two more
-to start and finish. The SRAM read time within a step rests on the
-typical-only model and is an estimate. A trace must finish within 256 cycles,
-the time in which the array fills the other bank, or the array holds. The
-bank is freed when the trace ends, and the window's bases are then sent to
-the base output.
+9.3  Trace units
+----------------
 
-9.3  Window seams
------------------
+Two trace units work at once. Requests for traces are made in the order of
+their start diagonals across reads, and request r goes to unit r mod 2, so
+the units alternate. The band best of a start diagonal is captured into a
+one-entry request register in phase 3 of slot e + 4, as the band best tree
+completes it, and is passed to its unit in any later cycle in which that
+unit has no trace in progress.
 
-Windows are traced independently, each from the band best of its own last
-diagonal. The trace of the later window need not pass through the cell from
-which the earlier window was traced, so a read of more than one window can
-differ from a trace of the whole read, with bases duplicated or lost at a
-seam. The reference model compares windowed with whole-read traceback. The
-two differ in 8,684 of 14,561 random reads that span more than one window,
-and on the case of the second review (ACGG against ACG).
+A unit reads only in its own two cycles of each slot (section 8.2) and in
+the one of them in which the bank that it needs is free. A step takes a
+read cycle, a cycle in which the code and the two shifts are selected and
+registered, and a cycle in which the next step is computed, so a unit makes
+exactly one step in every slot, whatever the banks that its steps need and
+whether or not the array advances.
 
-The design keeps independent windows, and case 1 of the second review stays
-open. A merge segment, in which each trace continues into the earlier window
-until it meets that window's path, would only reduce these differences. With
-single-port macros written in every cycle, two banks cannot hold a window
-being written, a window being merged and a window being emitted. A fix needs
-a third window of traceback memory, or writes at half rate interleaved with
-the trace reads.
+A unit keeps the bases of its trace in its own reversal buffer. The buffers
+are emptied to the base output one base per cycle, in the order of the
+requests, so segments leave in order even when a later trace ends first. The
+final trace's bases are followed by the read's score beat. A unit may start
+its next trace while its buffer is still being emptied, but a step that
+emits waits until the unit's previous bases have all been sent.
 
-9.4  Output format
+The array holds in three cases, besides the frame condition of section 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hold
+     - Rule
+   * - Store
+     - The run slot of number m is held while a trace that is in progress
+       or waiting in the request register has its first emitted diagonal
+       at number m - 128 or below, so that neither the shift history nor
+       the store overwrites a diagonal that a trace still reads.
+   * - Capture
+     - A slot in which a band best is captured for a trace is held unless
+       the request register is sure to be empty at the capture. It is held
+       when the waiting request cannot pass to its unit in the cycle of the
+       decision, or when the slot before it also captures and the unit that
+       that request goes to is still tracing.
+   * - Output
+     - A full output stops the buffers from emptying, so the units wait
+       before emitting, and the store hold then stops the array. No base is
+       lost.
+
+Both holds of a slot are decided in phase 0 of the slot before it, the store
+hold from a flag registered in phase 3 of the slot before that, and the
+capture hold from the request and unit registers. Captures of one read are
+32 slots apart, except the last segment's and the final one, which are 1 to
+32 slots apart, and captures of different reads at least 14. A unit that is
+idle at the decision receives no other request before the capture that it
+waits for, so the register is empty when the held slot's capture comes.
+
+9.4  Convergence length
+-----------------------
+
+L is the largest convergence region for which, with the output ready and no
+frame starvation, no slot of a read is ever held by traceback, so that the
+array keeps one diagonal in 4 cycles. The count below is in loop slots, in
+which a held slot does not exist, for a trace of segment j with
+e = e(j) = 32j + 31 + L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Slot
+     - Event
+   * - e + 4
+     - Band best of e captured in phase 3 into the request register.
+   * - e + 5
+     - Request passed to its unit in phase 0. Unit 1 makes its first read
+       in phase 2 or 3 of this slot, unit 0 in phase 0 or 1 of the next.
+   * - e + 5 + t
+     - Latest slot of step t. A trace takes at most 32 + L steps, because
+       each step moves back at least one diagonal from e to e - 31 - L.
+   * - e + 38 + L
+     - The last step is decided in phase 3 of slot e + 37 + L at the latest,
+       and the unit has no trace in progress from phase 0 of this slot.
+
+Two conditions follow.
+
+- The unit is free for the trace of segment j + 2, passed in slot e + 69,
+  when e + 38 + L <= e + 69, that is L <= 31.
+- The store hold for the slot of diagonal m reads the unit's state of
+  phase 3 of slot m - 2, in which the trace counts until m = e + 39 + L. The
+  trace's first diagonal is e - 31 - L, so no slot is held when
+  (e + 39 + L) - (e - 31 - L) <= 127, that is 70 + 2L <= 127 and L <= 28.
+
+L = 28 is therefore the largest, with one slot to spare in the second
+condition. A unit's previous trace has at most 31 bases and a score beat,
+sent at one base a cycle. A segment trace steps back at most two diagonals
+a step, so it takes at least 14 steps, 56 cycles, before it first emits. A
+final trace emits from its first step and can wait for its unit's previous
+bases for up to 33 cycles.
+
+At a read's end the final trace can wait for its unit for up to 28 slots,
+and it covers up to 60 diagonals. With the output ready, the store rule
+holds no run slot, also between back-to-back reads, and the capture rule
+holds only the captures of short reads that follow each other closely,
+until the waiting request has passed to its unit.
+
+9.5  Traces that do not merge
+-----------------------------
+
+The trace of segment j emits the path that leads back from the band best of
+e(j), and the trace of segment j + 1 the path from its own start. When the
+two paths have merged within the convergence region, the output equals
+whole-read traceback through the seam. When they have not merged, each
+segment still emits its own path within its own diagonals, so the output
+joins two different paths at diagonal 32j + 32. Bases of the step that
+straddles the seam, or of the steps between the two paths' positions, can
+then be duplicated or lost, as with independent windows, and the read's base
+count counts the bases sent.
+
+On emissions derived from a base sequence the paths from every cell merge
+within a few diagonals, because the true state of each frame is favoured by
+a margin that the noise does not cancel. The reference model checks this on
+a workload of sequence-derived reads. A random base sequence of G bases is
+drawn, and each strand gives each base position one or two frames with equal
+probability. The emission bytes stand for log-likelihoods: the byte of the
+frame's true state is uniform noise in -12 to +12, and every other byte lies
+a margin of 24 below it, with noise of its own in the same range. Transition
+scores are 0 for a joint shift, -8 for a joint stay and -4 for a
+single-strand stay. Reads with D from 100 to 2,000 are kept. On this
+workload segmented and whole-read traceback must agree on every read.
+
+Note that the scores must be of this form. The recurrence adds both frames'
+emissions at every cell that a path visits, so with scores that are positive
+on the true state and zero on average elsewhere, a path that holds one
+strand and repeats its matching frame scores almost as well as the true
+path. The decoded sequence then follows neither strand, and its paths merge
+no better than on random scores.
+
+With random emission and transition scores no depth is enough. Every cell's
+decisions are then independent of every other's, so two traces from
+different start cells move like two independent walks over the band's 576
+states and merge only where they happen to meet. The chance that they have
+not met falls with the depth but never reaches zero, so a fixed convergence
+region leaves a small share of random reads that differ from whole-read
+traceback. The reference model reports that share, and the README gives it.
+
+9.6  Output format
 ------------------
 
 Bases leave on the base stream packed 16 to a 32-bit beat, base q of the beat
@@ -1271,18 +1466,19 @@ them are named in the following table, and their records give the details.
    * - Top cells, flops and cell area
      - 22,071 cells, 5,844 flops, 3,170 um2 (run top-a)
    * - Cells after routing
-     - tile 31,954; top's own 45,188; block 428,636 (runs tile-c, top-c)
+     - tile 31,476; top's own 47,222 standard cells and 34 macros; block
+       424,934 standard cells (run release-2)
    * - Steering leaf registers in a tile
      - 229 in the RTL (section 7.4)
    * - SLVT share of cells
-     - tile 14.6%, top's own 14.9%, block 14.6% (runs tile-c, top-c)
+     - tile 13.9%, top's own 11.0%, block 13.6% (run release-2)
    * - Tile outline at 68%
-     - 76.032 x 102.6 um die, 68.3% after routing (run tile-c); derived in
-       Outline figures, section Tile
+     - 76.032 x 102.6 um die, 68.1% after routing (run release-2); derived
+       in Outline figures, section Tile
    * - Die outline at 62%
-     - 619.92 x 308.88 um (2.01:1), 63.0% with tile and macro footprints
-       after routing (run top-c); 62% and 2:1 give 621.43 x 313.20 um (outline
-       figures)
+     - 619.92 x 314.28 um (1.97:1), 62.1% with tile and macro footprints
+       after routing (run release-2); 62% and 2:1 give 622.24 x 313.47 um
+       (outline figures)
    * - Scan chain lengths, tile and top
-     - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,630, 1,630, 1,631
+     - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,701, 1,702, 1,702
        (clk) and 951 (hclk)
