@@ -6,7 +6,7 @@ module djd_model_check;
 
   import djd_model_pkg::*;
 
-  // State codes of the window seam read (X = A, Y = C, Z = G)
+  // State codes of the seam reads (X = A, Y = C, Z = G)
   localparam int         SEAM_FRAMES = 40;
   localparam int         SEAM_XY     = 4 * 0 + 1;
   localparam int         SEAM_YZ     = 4 * 1 + 2;
@@ -17,6 +17,7 @@ module djd_model_check;
 
   string       check_name;
   int          max_strand;
+  int          sequence_reads;
   int unsigned seed;
   bit          passed;
 
@@ -40,7 +41,7 @@ module djd_model_check;
     int           reads;
     int           misses;
     int           invalid_ends;
-    int           multi_window;
+    int           long_reads;
     int           seam_differences;
     longint       diagonals;
     longint       bases;
@@ -48,7 +49,7 @@ module djd_model_check;
     reads = 0;
     misses = 0;
     invalid_ends = 0;
-    multi_window = 0;
+    long_reads = 0;
     seam_differences = 0;
     diagonals = 0;
     bases = 0;
@@ -70,7 +71,7 @@ module djd_model_check;
         diagonals += longint'(read.final_diagonal) + 1;
         bases += longint'(read.bases.size());
         if (read.final_diagonal >= 64) begin
-          multi_window++;
+          long_reads++;
           if (read.bases != read.ideal_bases)
             seam_differences++;
         end
@@ -86,67 +87,150 @@ module djd_model_check;
     $display("bases                  %0d", bases);
     $display("end cell outside band  %0d", misses);
     $display("end cell invalid       %0d", invalid_ends);
-    $display("windowed not ideal     %0d of %0d reads over one window", seam_differences, multi_window);
+    $display("segmented not ideal    %0d of %0d reads of 65 diagonals or more", seam_differences, long_reads);
     ok = (reads == max_strand * max_strand) && (misses == 0) && (invalid_ends == 0);
   endtask
 
   // --------------------------------------------------------------------------
-  // Window seam against whole-read traceback
+  // Seams against whole-read traceback
   // --------------------------------------------------------------------------
 
-  function automatic logic [127:0] seam_frame(input int index, input bit complement);
+  // Both strands match XY up to frame switch - 1 and YZ from frame switch on,
+  // so the best path shifts jointly from diagonal 2 * switch - 2 to
+  // 2 * switch. The complement frame before the switch scores near_tie for YZ.
+  function automatic logic [127:0] seam_frame(input int index, input bit complement,
+                                              input int switch, input logic [7:0] near_tie);
     logic [127:0] frame;
     int           matching;
-    matching = (index <= 31) ? SEAM_XY : SEAM_YZ;
+    matching = (index < switch) ? SEAM_XY : SEAM_YZ;
     for (int s = 0; s < 16; s++)
       frame[8 * s +: 8] = (s == matching) ? MATCH : MISMATCH;
-    if (complement && index == 31)
-      frame[8 * SEAM_YZ +: 8] = SEAM_CPL_YZ;
+    if (complement && index == switch - 1)
+      frame[8 * SEAM_YZ +: 8] = near_tie;
     return frame;
   endfunction
 
-  // The best path steps jointly from diagonal 62 to 64, so window 0 is traced
-  // from a cell off that path and emits the shift to G a second time.
-  task automatic check_seam(output bit ok);
+  task automatic seam_read(input int frames, input int switch, input logic [7:0] near_tie,
+                           output bit ok);
     logic [127:0] tpl[$];
     logic [127:0] cpl[$];
     logic [31:0]  transitions[28];
-    logic [1:0]   windowed[$];
-    logic [1:0]   ideal[$];
-    logic [15:0]  windowed_score;
-    logic [15:0]  ideal_score;
-    logic [15:0]  windowed_count;
-    logic [15:0]  ideal_count;
-    int           lo[$];
     djd_read_t    read;
-    djd_entry_t   best;
 
-    for (int i = 0; i < SEAM_FRAMES; i++) begin
-      tpl.push_back(seam_frame(i, 1'b0));
-      cpl.push_back(seam_frame(i, 1'b1));
+    for (int i = 0; i < frames; i++) begin
+      tpl.push_back(seam_frame(i, 1'b0, switch, near_tie));
+      cpl.push_back(seam_frame(i, 1'b1, switch, near_tie));
     end
 
     // Joint codes 0 to 4 score 0, single-strand codes 5 and 6 score -10
     foreach (transitions[w])
       transitions[w] = (w < 20) ? 32'h0 : {4{SINGLE_STEP}};
 
-    djd_decode(tpl, cpl, transitions, windowed, windowed_score, windowed_count);
-    djd_decode_ideal(tpl, cpl, transitions, ideal, ideal_score, ideal_count);
-    djd_band_trace(tpl, cpl, transitions, lo);
     djd_run(tpl, cpl, transitions, read);
+    ok = (read.bases == read.ideal_bases);
+    $display("seam %0d x %0d switch %0d tie %4d  %s %s", frames, frames, switch,
+             $signed(near_tie), djd_base_string(read.bases), ok ? "ok" : "DIFFERS");
+    if (!ok)
+      $display("  whole read            %s", djd_base_string(read.ideal_bases));
+  endtask
 
-    best = read.window_best[0];
-    $display("reads decoded          1");
-    $display("final diagonal         %0d", read.final_diagonal);
-    $display("lo(63) lo(64)          %0d %0d", lo[63], lo[64]);
-    $display("best on diagonal 63    cell (%0d, %0d) state %0d metric %0d",
-             lo[63] + int'(best.position), 63 - lo[63] - int'(best.position),
-             best.state, $signed(best.metric));
-    $display("windowed bases         %s (count %0d, score %0d)",
-             djd_base_string(windowed), windowed_count, $signed(windowed_score));
-    $display("ideal bases            %s (count %0d, score %0d)",
-             djd_base_string(ideal), ideal_count, $signed(ideal_score));
-    ok = (windowed == ideal) && (windowed_count == ideal_count) && (windowed_score == ideal_score);
+  // The first read is case 1 of the second design review: with 64-diagonal
+  // windows the joint shift from diagonal 62 to 64 was emitted twice (ACGG).
+  // The others put the shift across the segment edge at 32 and 64, and the
+  // near-tie beside it, at every switch from 14 to 18 and 30 to 34.
+  task automatic check_seam(output bit ok);
+    bit read_ok;
+    int reads;
+    int failures;
+
+    reads = 0;
+    failures = 0;
+    seam_read(SEAM_FRAMES, 32, SEAM_CPL_YZ, read_ok);
+    reads++;
+    failures += int'(!read_ok);
+    for (int switch = 14; switch <= 34; switch++) begin
+      if (switch > 18 && switch < 30)
+        continue;
+      for (int tie = 0; tie < 3; tie++) begin
+        seam_read(2 * switch + 10 + tie * 9, switch,
+                  (tie == 0) ? SEAM_CPL_YZ : ((tie == 1) ? MISMATCH : 8'(-1)), read_ok);
+        reads++;
+        failures += int'(!read_ok);
+      end
+    end
+    $display("seam reads             %0d, %0d differ from whole-read traceback", reads, failures);
+    ok = (failures == 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence-derived reads
+  // --------------------------------------------------------------------------
+
+  int true_margin;
+  int noise;
+
+  function automatic logic [127:0] sequence_frame(input int true_state);
+    logic [127:0] frame;
+    int           score;
+    for (int s = 0; s < 16; s++) begin
+      score = int'($urandom_range(2 * noise, 0)) - noise - ((s == true_state) ? 0 : true_margin);
+      frame[8 * s +: 8] = 8'(score);
+    end
+    return frame;
+  endfunction
+
+  // Emission bytes stand for log-likelihoods: every state but the true one
+  // lies the margin below it. Each strand gives each base position one or two
+  // frames of its state.
+  task automatic sequence_read(output logic [127:0] tpl[$], output logic [127:0] cpl[$]);
+    int bases[$];
+    int length;
+    do begin
+      tpl.delete();
+      cpl.delete();
+      bases.delete();
+      length = int'($urandom_range(700, 34));
+      for (int k = 0; k <= length; k++)
+        bases.push_back(int'($urandom_range(3, 0)));
+      for (int k = 1; k <= length; k++) begin
+        for (int frame = 0; frame <= int'($urandom_range(1, 0)); frame++)
+          tpl.push_back(sequence_frame(4 * bases[k - 1] + bases[k]));
+        for (int frame = 0; frame <= int'($urandom_range(1, 0)); frame++)
+          cpl.push_back(sequence_frame(4 * bases[k - 1] + bases[k]));
+      end
+    end while (tpl.size() + cpl.size() - 2 < 100 || tpl.size() + cpl.size() - 2 > 2000);
+  endtask
+
+  task automatic check_sequence(output bit ok);
+    logic [127:0] tpl[$];
+    logic [127:0] cpl[$];
+    logic [31:0]  transitions[28];
+    djd_read_t    read;
+    int           reads;
+    int           differences;
+    longint       diagonals;
+
+    // Joint stay -8, joint shifts 0, single-strand stays -4
+    foreach (transitions[w])
+      transitions[w] = (w < 4) ? {4{8'(-8)}} : ((w < 20) ? 32'h0 : {4{8'(-4)}});
+
+    differences = 0;
+    diagonals = 0;
+    for (reads = 0; reads < sequence_reads; reads++) begin
+      sequence_read(tpl, cpl);
+      djd_run(tpl, cpl, transitions, read);
+      diagonals += longint'(read.final_diagonal) + 1;
+      if (read.bases != read.ideal_bases || !read.end_valid) begin
+        differences++;
+        $display("read %0d (%0d x %0d frames) differs from whole-read traceback",
+                 reads, tpl.size(), cpl.size());
+
+      end
+    end
+    $display("sequence reads         %0d, %0d diagonals, margin %0d, noise %0d",
+             reads, diagonals, true_margin, noise);
+    $display("segmented not ideal    %0d of %0d sequence-derived reads", differences, reads);
+    ok = (differences == 0) && (reads == sequence_reads);
   endtask
 
   // --------------------------------------------------------------------------
@@ -189,13 +273,20 @@ module djd_model_check;
       seed = 1;
     if (!$value$plusargs("max_strand=%d", max_strand))
       max_strand = 129;
+    if (!$value$plusargs("sequence_reads=%d", sequence_reads))
+      sequence_reads = 2000;
+    if (!$value$plusargs("true_margin=%d", true_margin))
+      true_margin = 24;
+    if (!$value$plusargs("noise=%d", noise))
+      noise = 12;
     void'($urandom(seed));
 
     $display("model check            %s", check_name);
     case (check_name)
-      "inband": check_in_band(passed);
-      "seam":   check_seam(passed);
-      "ties":   check_ties(passed);
+      "inband":   check_in_band(passed);
+      "seam":     check_seam(passed);
+      "sequence": check_sequence(passed);
+      "ties":     check_ties(passed);
       default: begin
         $display("unknown check %s", check_name);
         passed = 1'b0;

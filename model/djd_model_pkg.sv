@@ -14,7 +14,8 @@ package djd_model_pkg;
   localparam int MODEL_TILES      = MODEL_BAND / MODEL_CELLS;
   localparam int MODEL_STATES     = 16;
   localparam int MODEL_CODES      = 7;
-  localparam int MODEL_WINDOW     = 64;
+  localparam int MODEL_SEGMENT     = 32;
+  localparam int MODEL_CONVERGENCE = 28;
   localparam int MODEL_LO_START   = -(MODEL_BAND / 2 - 1);
   localparam int MODEL_MAX_FRAMES = 32767;
 
@@ -47,7 +48,8 @@ package djd_model_pkg;
     logic [15:0] count;
     bit          end_in_band;
     bit          end_valid;
-    djd_entry_t  window_best[$];
+    djd_entry_t  trace_best[$];
+    int          trace_start[$];
   } djd_read_t;
 
   // --------------------------------------------------------------------------
@@ -157,7 +159,7 @@ package djd_model_pkg;
     int                    template_frames;
     int                    complement_frames;
     int                    last;
-    int                    windows;
+    int                    traces;
     logic [15:0]           score_table[MODEL_CODES][MODEL_STATES];
     logic [15:0]           metric_ring[3][MODEL_BAND][MODEL_STATES];
     bit                    valid_ring[3][MODEL_BAND];
@@ -166,7 +168,7 @@ package djd_model_pkg;
     logic [MODEL_BAND-1:0] diagonal_valid;
     int                    lo[];
     bit                    shift[];
-    djd_entry_t            window_best[];
+    djd_entry_t            trace_best[];
     djd_entry_t            states[MODEL_BAND][MODEL_STATES];
     djd_entry_t            end_best[2];
     djd_entry_t            tile_states[MODEL_CELLS][MODEL_STATES];
@@ -184,7 +186,8 @@ package djd_model_pkg;
     read.lo.delete();
     read.bases.delete();
     read.ideal_bases.delete();
-    read.window_best.delete();
+    read.trace_best.delete();
+    read.trace_start.delete();
     read.score = '0;
     read.count = '0;
     read.end_in_band = 1'b0;
@@ -199,7 +202,10 @@ package djd_model_pkg;
     end
 
     last = template_frames + complement_frames - 2;
-    windows = last / MODEL_WINDOW + 1;
+    // Segments traced on their own end before the final trace's start
+    traces = 1;
+    while (MODEL_SEGMENT * (traces - 1) + MODEL_SEGMENT - 1 + MODEL_CONVERGENCE < last)
+      traces++;
 
     for (int code = 0; code < MODEL_CODES; code++)
       for (int s = 0; s < MODEL_STATES; s++)
@@ -209,7 +215,7 @@ package djd_model_pkg;
     cell_valid = new[last + 1];
     lo = new[last + 1];
     shift = new[last + 1];
-    window_best = new[windows];
+    trace_best = new[traces];
     foreach (shift[d])
       shift[d] = 1'b0;
     lo[0] = MODEL_LO_START;
@@ -326,13 +332,14 @@ package djd_model_pkg;
       // Band best at window ends and on the final diagonal
       // ----------------------------------------------------------------------
 
-      if (d % MODEL_WINDOW == MODEL_WINDOW - 1 || d == last) begin
+      if (d == last || (d >= MODEL_SEGMENT - 1 + MODEL_CONVERGENCE &&
+                        (d - MODEL_CONVERGENCE) % MODEL_SEGMENT == MODEL_SEGMENT - 1)) begin
         for (int t = 0; t < MODEL_TILES; t++) begin
           for (int c = 0; c < MODEL_CELLS; c++)
             tile_states[c] = states[MODEL_CELLS * t + c];
           tile_best[t] = djd_tile_best(tile_states);
         end
-        window_best[d / MODEL_WINDOW] = djd_band_best(tile_best);
+        trace_best[(d == last) ? traces - 1 : (d - MODEL_CONVERGENCE) / MODEL_SEGMENT] = djd_band_best(tile_best);
       end
 
       // ----------------------------------------------------------------------
@@ -367,8 +374,11 @@ package djd_model_pkg;
 
     foreach (lo[d])
       read.lo.push_back(lo[d]);
-    foreach (window_best[w])
-      read.window_best.push_back(window_best[w]);
+    foreach (trace_best[w]) begin
+      read.trace_best.push_back(trace_best[w]);
+      read.trace_start.push_back((w == traces - 1) ? last
+                                 : MODEL_SEGMENT * w + MODEL_SEGMENT - 1 + MODEL_CONVERGENCE);
+    end
 
     // ------------------------------------------------------------------------
     // End cell in band
@@ -382,25 +392,27 @@ package djd_model_pkg;
     else
       read.end_valid = cell_valid[last][end_position];
 
-    read.score = window_best[windows - 1].valid ? window_best[windows - 1].metric : 16'd0;
+    read.score = trace_best[traces - 1].valid ? trace_best[traces - 1].metric : 16'd0;
 
     // ------------------------------------------------------------------------
-    // Window traceback, then the whole read
+    // Segment traces and the final trace, then the whole read
     // ------------------------------------------------------------------------
 
-    for (int job = 0; job <= windows; job++) begin
+    for (int job = 0; job <= traces; job++) begin
       bit         ideal;
       int         first;
+      int         emit_last;
       int         d;
       int         p;
       int         s;
       bit         done;
       djd_entry_t start;
 
-      ideal = (job == windows);
-      first = ideal ? 0 : job * MODEL_WINDOW;
-      start = ideal ? window_best[windows - 1] : window_best[job];
-      d = ideal ? last : ((job == windows - 1) ? last : job * MODEL_WINDOW + MODEL_WINDOW - 1);
+      ideal = (job == traces);
+      first = ideal ? 0 : job * MODEL_SEGMENT;
+      start = ideal ? trace_best[traces - 1] : trace_best[job];
+      d = (ideal || job == traces - 1) ? last : job * MODEL_SEGMENT + MODEL_SEGMENT - 1 + MODEL_CONVERGENCE;
+      emit_last = (ideal || job == traces - 1) ? last : job * MODEL_SEGMENT + MODEL_SEGMENT - 1;
       p = int'(start.position);
       s = int'(start.state);
       backward.delete();
@@ -433,7 +445,8 @@ package djd_model_pkg;
             next_p = p - 1 + shift_1 + shift_2;
           end
           3'd1, 3'd2, 3'd3, 3'd4: begin
-            backward.push_back(2'(s % 4));
+            if (d <= emit_last)
+              backward.push_back(2'(s % 4));
             next_d = d - 2;
             next_p = p - 1 + shift_1 + shift_2;
             next_s = 4 * (int'(code) - 1) + s / 4;
@@ -447,8 +460,10 @@ package djd_model_pkg;
             next_p = p + shift_1;
           end
           default: begin
-            backward.push_back(2'(s % 4));
-            backward.push_back(2'(s / 4));
+            if (d <= emit_last) begin
+              backward.push_back(2'(s % 4));
+              backward.push_back(2'(s / 4));
+            end
             next_d = -1;
             next_p = p;
           end

@@ -20,4 +20,4 @@ verilator --binary --timing -O2 -CFLAGS -O2 --build-jobs 4 \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "MODEL CHECK FAIL (build)"; exit 1; }
 
 # Model errors must not stop the run before the check prints its figures.
-"$build/obj/djd_model_check" +check="$check" +seed="$seed" +verilator+error+limit+100000
+"$build/obj/djd_model_check" +check="$check" +seed="$seed" +verilator+error+limit+100000 "${@:3}"
