@@ -11,8 +11,7 @@ module djd_decision_writer
 
   input  logic                  advance,
   input  logic                  slot_run,
-  input  logic [5:0]            slot_index,
-  input  logic                  slot_bank,
+  input  logic [6:0]            slot_index,
 
   input  logic [DECISION_W-1:0] dec_code,
 
@@ -59,18 +58,15 @@ module djd_decision_writer
   // The tiles present diagonal n during slot n+1, so the slot tag is held
   // for one slot.
   logic       code_run;
-  logic [5:0] code_index;
-  logic       code_bank;
+  logic [6:0] code_index;
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
       code_run   <= 1'b0;
       code_index <= '0;
-      code_bank  <= 1'b0;
     end else if (phase == 2'd3) begin
       code_run   <= slot_run;
       code_index <= slot_index;
-      code_bank  <= slot_bank;
     end
   end
 
@@ -90,8 +86,8 @@ module djd_decision_writer
       capture_bank    <= 1'b0;
     end else begin
       capture_write   <= code_run;
-      capture_address <= {code_index, phase};
-      capture_bank    <= code_bank;
+      capture_address <= {code_index, phase[1]};
+      capture_bank    <= phase[0];
     end
   end
 
@@ -166,8 +162,9 @@ module djd_decision_writer
   // Bank ports
   // --------------------------------------------------------------------------
 
-  // The bank under trace is never written, so a bank sees either the writer
-  // or the traceback read in any one cycle.
+  // Phase k is written in a cycle of phase k + 2, so bank 0 is written only
+  // in even cycles and bank 1 only in odd ones, and traceback reads each bank
+  // only in the other cycles.
   logic [1:0] bank_write;
   logic [1:0] bank_enable;
   logic [7:0] bank_address [2];

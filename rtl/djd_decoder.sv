@@ -214,20 +214,22 @@ module djd_decoder
   logic [TILES-1:0]   tile_preload;
   logic [3*TILES-1:0] tile_shift;
   logic               inject_shift;
-  logic [1:0]         bank_release;
+  logic               store_hold;
+  logic               request_blocked;
+  logic               next_unit_busy;
+  logic [7:0]         next_diagonal;
   logic               steer_advance;
   logic               steer_run;
   logic               steer_preload;
-  logic               steer_bank;
+  logic [6:0]         steer_index;
   logic               writer_advance;
   logic               writer_run;
-  logic [5:0]         writer_index;
-  logic               writer_bank;
+  logic [6:0]         writer_index;
   logic               trace_advance;
   logic               trace_run;
   logic               trace_last;
-  logic [5:0]         trace_index;
-  logic               trace_bank;
+  logic               trace_segment_end;
+  logic [7:0]         trace_index;
 
   djd_sequencer u_sequencer (
     .clk                (clk),
@@ -249,7 +251,10 @@ module djd_decoder
     .table_loaded       (table_loaded),
     .commit_active      (commit_active),
     .array_idle         (array_idle),
-    .bank_release       (bank_release),
+    .store_hold         (store_hold),
+    .request_blocked    (request_blocked),
+    .next_unit_busy     (next_unit_busy),
+    .next_diagonal      (next_diagonal),
     .tile_advance       (tile_advance),
     .tile_phase         (tile_phase),
     .tile_first         (tile_first),
@@ -257,16 +262,15 @@ module djd_decoder
     .steer_advance      (steer_advance),
     .steer_run          (steer_run),
     .steer_preload      (steer_preload),
-    .steer_bank         (steer_bank),
+    .steer_index        (steer_index),
     .writer_advance     (writer_advance),
     .writer_run         (writer_run),
     .writer_index       (writer_index),
-    .writer_bank        (writer_bank),
     .trace_advance      (trace_advance),
     .trace_run          (trace_run),
     .trace_last         (trace_last),
-    .trace_index        (trace_index),
-    .trace_bank         (trace_bank)
+    .trace_segment_end  (trace_segment_end),
+    .trace_index        (trace_index)
   );
 
   // --------------------------------------------------------------------------
@@ -786,7 +790,7 @@ module djd_decoder
     .advance          (steer_advance),
     .slot_run         (steer_run),
     .slot_preload     (steer_preload),
-    .slot_bank        (steer_bank),
+    .slot_index       (steer_index),
     .lo_end_metric    (lo_metric_out[0]),
     .lo_end_valid     (lo_metric_valid_out[0]),
     .hi_end_metric    (hi_metric_out[TILES-1]),
@@ -820,7 +824,6 @@ module djd_decoder
     .advance      (writer_advance),
     .slot_run     (writer_run),
     .slot_index   (writer_index),
-    .slot_bank    (writer_bank),
     .dec_code     (dec_code),
     .read_enable  (read_enable),
     .read_bank    (read_bank),
@@ -829,29 +832,32 @@ module djd_decoder
   );
 
   djd_traceback u_traceback (
-    .clk           (clk),
-    .rst_n         (traceback_rst_n),
-    .scan_en       (scan_en),
-    .advance       (trace_advance),
-    .slot_run      (trace_run),
-    .slot_last     (trace_last),
-    .slot_index    (trace_index),
-    .slot_bank     (trace_bank),
-    .best_metric   (best_metric),
-    .best_index    (best_index),
-    .best_valid    (best_valid),
-    .read_enable   (read_enable),
-    .read_bank     (read_bank),
-    .read_address  (read_address),
-    .read_data     (read_data),
-    .shift_history (shift_history),
-    .bank_release  (bank_release),
-    .base_valid    (base_valid),
-    .base_ready    (base_ready),
-    .base          (base),
-    .end_valid     (end_valid),
-    .end_ready     (end_ready),
-    .score         (score)
+    .clk              (clk),
+    .rst_n            (traceback_rst_n),
+    .scan_en          (scan_en),
+    .advance          (trace_advance),
+    .slot_run         (trace_run),
+    .slot_last        (trace_last),
+    .slot_segment_end (trace_segment_end),
+    .slot_index       (trace_index),
+    .next_diagonal    (next_diagonal),
+    .best_metric      (best_metric),
+    .best_index       (best_index),
+    .best_valid       (best_valid),
+    .read_enable      (read_enable),
+    .read_bank        (read_bank),
+    .read_address     (read_address),
+    .read_data        (read_data),
+    .shift_history    (shift_history),
+    .store_hold       (store_hold),
+    .request_blocked  (request_blocked),
+    .next_unit_busy   (next_unit_busy),
+    .base_valid       (base_valid),
+    .base_ready       (base_ready),
+    .base             (base),
+    .end_valid        (end_valid),
+    .end_ready        (end_ready),
+    .score            (score)
   );
 
   // --------------------------------------------------------------------------

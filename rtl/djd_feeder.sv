@@ -72,6 +72,8 @@ module djd_feeder
   logic                               arrival_odd;
 
   logic [QUEUE_SIZE-1:0][FRAME_W-1:0] queue_frame;
+  logic [FRAME_W-1:0]                 head_frame;
+  logic [QUEUE_SIZE-1:1][FRAME_W-1:0] tail_frames;
   logic [QUEUE_SIZE-1:0]              queue_valid;
   logic [1:0]                         queue_count;
 
@@ -420,17 +422,19 @@ module djd_feeder
   // frame data after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_frame[0] <= '0;
+      head_frame <= '0;
     end else begin
-      queue_frame[0] <= queue_frame_next[0];
+      head_frame <= queue_frame_next[0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 1; entry < QUEUE_SIZE; entry++) begin
-      queue_frame[entry] <= queue_frame_next[entry];
+      tail_frames[entry] <= queue_frame_next[entry];
     end
   end
+
+  assign queue_frame = {tail_frames, head_frame};
 
   assign inj_frame    = queue_frame[0];
   assign inj_valid    = queue_valid[0];

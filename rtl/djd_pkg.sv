@@ -41,7 +41,9 @@ package djd_pkg;
   // Traceback and scan
   // --------------------------------------------------------------------------
 
-  localparam int WINDOW         = 64;
+  localparam int SEGMENT        = 32;
+  localparam int CONVERGENCE    = 28;
+  localparam int TRACE_DEPTH    = 31;
   localparam int TB_MACROS      = 9;
   localparam int DECISION_W     = BAND * 4 * CODE_W;
   localparam int TILE_CHAINS    = 4;

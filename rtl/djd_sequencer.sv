@@ -27,7 +27,10 @@ module djd_sequencer
   input  logic                 commit_active,
   output logic                 array_idle,
 
-  input  logic [1:0]           bank_release,
+  input  logic                 store_hold,
+  input  logic                 request_blocked,
+  input  logic                 next_unit_busy,
+  output logic [7:0]           next_diagonal,
 
   output logic [TILES-1:0]     tile_advance,
   output logic [2*TILES-1:0]   tile_phase,
@@ -37,18 +40,17 @@ module djd_sequencer
   output logic                 steer_advance,
   output logic                 steer_run,
   output logic                 steer_preload,
-  output logic                 steer_bank,
+  output logic [6:0]           steer_index,
 
   output logic                 writer_advance,
   output logic                 writer_run,
-  output logic [5:0]           writer_index,
-  output logic                 writer_bank,
+  output logic [6:0]           writer_index,
 
   output logic                 trace_advance,
   output logic                 trace_run,
   output logic                 trace_last,
-  output logic [5:0]           trace_index,
-  output logic                 trace_bank
+  output logic                 trace_segment_end,
+  output logic [7:0]           trace_index
 );
 
   // --------------------------------------------------------------------------
@@ -69,8 +71,8 @@ module djd_sequencer
     logic       last;
     logic       next_first;
     logic       next_preload;
-    logic [5:0] index;
-    logic       bank;
+    logic       segment_end;
+    logic [7:0] index;
   } slot_tag_t;
 
   localparam int PAIRS         = TILES / 2;
@@ -84,6 +86,9 @@ module djd_sequencer
   // Diagonal D reaches the band best capture four slots later, so four
   // drain slots complete it.
   localparam int DRAIN_SLOTS   = 4;
+  localparam int CAPTURE_DELAY = 4;
+  localparam int CAPTURE_AGE   = CAPTURE_DELAY + 1;
+  localparam int TRACE_START   = SEGMENT - 1 + CONVERGENCE;
 
   // --------------------------------------------------------------------------
   // Slot phase
@@ -120,27 +125,34 @@ module djd_sequencer
   // Slot decision
   // --------------------------------------------------------------------------
 
-  state_t      state;
-  logic [16:0] slot_count;
-  logic        window_bank;
-  logic [1:0]  bank_busy;
-  logic        flush_pending;
+  state_t                   state;
+  logic [16:0]              slot_count;
+  logic [7:0]               diagonal_number;
+  logic [CAPTURE_AGE-1:0]   capture_history;
+  logic                     flush_pending;
 
   logic        start_ready;
-  logic        window_start;
-  logic        window_end;
+  logic        segment_end;
   logic        last_diagonal;
+  logic        capture_slot;
   logic        run_ready;
   logic        decide;
   logic        go;
   slot_tag_t   tag;
 
+  // A slot that captures a band best for traceback is held while the
+  // request register will still be full at its capture: the waiting request
+  // cannot pass to its unit, or the slot before captures one whose unit is
+  // still tracing. No trace start is then lost.
   assign start_ready   = table_loaded & ~commit_active & tpl_read_available & cpl_read_available;
-  assign window_start  = (slot_count[5:0] == 6'd0);
-  assign window_end    = (slot_count[5:0] == 6'd63);
   assign last_diagonal = final_known & (slot_count == final_diagonal);
-  assign run_ready     = tpl_frame_ready & cpl_frame_ready & (~window_start | ~bank_busy[window_bank]);
+  assign segment_end   = (slot_count >= 17'(TRACE_START))
+                       & (slot_count[4:0] == 5'(TRACE_START % SEGMENT)) & ~last_diagonal;
+  assign capture_slot  = capture_history[CAPTURE_DELAY-1]
+                       & (request_blocked | (capture_history[CAPTURE_AGE-1] & next_unit_busy));
+  assign run_ready     = tpl_frame_ready & cpl_frame_ready & ~store_hold & ~capture_slot;
   assign decide        = (phase == 2'd0);
+  assign next_diagonal = diagonal_number;
 
   always_comb begin
     go  = 1'b0;
@@ -162,11 +174,11 @@ module djd_sequencer
         tag.run          = 1'b1;
         tag.first        = (slot_count == 17'd0);
         tag.last         = last_diagonal;
-        tag.index        = slot_count[5:0];
-        tag.bank         = window_bank;
+        tag.segment_end  = segment_end;
+        tag.index        = diagonal_number;
       end
       default: begin
-        go               = 1'b1;
+        go               = ~capture_slot;
         tag.next_preload = (slot_count == 17'(DRAIN_SLOTS - 1));
       end
     endcase
@@ -178,16 +190,18 @@ module djd_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      slot_count    <= '0;
-      window_bank   <= 1'b0;
-      flush_pending <= 1'b1;
+      state           <= IDLE;
+      slot_count      <= '0;
+      diagonal_number <= '0;
+      capture_history <= '0;
+      flush_pending   <= 1'b1;
       read_start    <= 1'b0;
       read_done     <= 1'b0;
     end else begin
       read_start <= 1'b0;
       read_done  <= 1'b0;
       if (decide && go) begin
+        capture_history <= {capture_history[CAPTURE_AGE-2:0], tag.run & (tag.last | tag.segment_end)};
         case (state)
           IDLE: begin
             if (flush_pending) begin
@@ -207,9 +221,7 @@ module djd_sequencer
             end
           end
           RUN: begin
-            if (window_end || last_diagonal) begin
-              window_bank <= ~window_bank;
-            end
+            diagonal_number <= diagonal_number + 8'd1;
             if (last_diagonal) begin
               state      <= DRAIN;
               slot_count <= '0;
@@ -227,26 +239,6 @@ module djd_sequencer
             end
           end
         endcase
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Traceback bank ownership
-  // --------------------------------------------------------------------------
-
-  // A bank is claimed when a window starts writing it and is released by
-  // traceback once its trace has read the last word.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_busy <= 2'b00;
-    end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (decide && go && state == RUN && window_start && window_bank == bank[0]) begin
-          bank_busy[bank] <= 1'b1;
-        end else if (bank_release[bank]) begin
-          bank_busy[bank] <= 1'b0;
-        end
       end
     end
   end
@@ -337,33 +329,31 @@ module djd_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      steer_advance  <= 1'b0;
-      steer_run      <= 1'b0;
-      steer_preload  <= 1'b0;
-      steer_bank     <= 1'b0;
-      writer_advance <= 1'b0;
-      writer_run     <= 1'b0;
-      writer_index   <= '0;
-      writer_bank    <= 1'b0;
-      trace_advance  <= 1'b0;
-      trace_run      <= 1'b0;
-      trace_last     <= 1'b0;
-      trace_index    <= '0;
-      trace_bank     <= 1'b0;
+      steer_advance     <= 1'b0;
+      steer_run         <= 1'b0;
+      steer_preload     <= 1'b0;
+      steer_index       <= '0;
+      writer_advance    <= 1'b0;
+      writer_run        <= 1'b0;
+      writer_index      <= '0;
+      trace_advance     <= 1'b0;
+      trace_run         <= 1'b0;
+      trace_last        <= 1'b0;
+      trace_segment_end <= 1'b0;
+      trace_index       <= '0;
     end else begin
-      steer_advance  <= unit_advance[UNIT_STEER];
-      steer_run      <= unit_tag[UNIT_STEER].run;
-      steer_preload  <= unit_tag[UNIT_STEER].preload;
-      steer_bank     <= unit_tag[UNIT_STEER].bank;
-      writer_advance <= unit_advance[UNIT_WRITER];
-      writer_run     <= unit_tag[UNIT_WRITER].run;
-      writer_index   <= unit_tag[UNIT_WRITER].index;
-      writer_bank    <= unit_tag[UNIT_WRITER].bank;
-      trace_advance  <= unit_advance[UNIT_TRACE];
-      trace_run      <= unit_tag[UNIT_TRACE].run;
-      trace_last     <= unit_tag[UNIT_TRACE].last;
-      trace_index    <= unit_tag[UNIT_TRACE].index;
-      trace_bank     <= unit_tag[UNIT_TRACE].bank;
+      steer_advance     <= unit_advance[UNIT_STEER];
+      steer_run         <= unit_tag[UNIT_STEER].run;
+      steer_preload     <= unit_tag[UNIT_STEER].preload;
+      steer_index       <= unit_tag[UNIT_STEER].index[6:0];
+      writer_advance    <= unit_advance[UNIT_WRITER];
+      writer_run        <= unit_tag[UNIT_WRITER].run;
+      writer_index      <= unit_tag[UNIT_WRITER].index[6:0];
+      trace_advance     <= unit_advance[UNIT_TRACE];
+      trace_run         <= unit_tag[UNIT_TRACE].run;
+      trace_last        <= unit_tag[UNIT_TRACE].last;
+      trace_segment_end <= unit_tag[UNIT_TRACE].segment_end;
+      trace_index       <= unit_tag[UNIT_TRACE].index;
     end
   end
 

@@ -12,7 +12,7 @@ module djd_steering
   input  logic                 advance,
   input  logic                 slot_run,
   input  logic                 slot_preload,
-  input  logic                 slot_bank,
+  input  logic [6:0]           slot_index,
 
   input  logic [63:0]          lo_end_metric,
   input  logic                 lo_end_valid,
@@ -236,19 +236,18 @@ module djd_steering
   // Shift history
   // --------------------------------------------------------------------------
 
-  // Each bank keeps the shifts of its window newest first, so entry j holds
-  // sh of the window's last written diagonal minus j.
-  logic [63:0] history [2];
+  // Entry n mod 128 holds sh(n) for the last 128 diagonals, so a trace can
+  // look up any diagonal that the store still holds.
+  logic [127:0] history;
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
-      history[0] <= '0;
-      history[1] <= '0;
+      history <= '0;
     end else if (slot_run && phase == 2'd3) begin
-      history[slot_bank] <= {history[slot_bank][62:0], shift_local};
+      history[slot_index] <= shift_local;
     end
   end
 
-  assign shift_history = {history[1], history[0]};
+  assign shift_history = history;
 
 endmodule

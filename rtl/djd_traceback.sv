@@ -1,5 +1,5 @@
 // ============================================================================
-// djd_traceback.sv      Band best, window traceback and base reversal
+// djd_traceback.sv      Band best, segment traces and base reversal
 // ============================================================================
 
 module djd_traceback
@@ -12,8 +12,9 @@ module djd_traceback
   input  logic                    advance,
   input  logic                    slot_run,
   input  logic                    slot_last,
-  input  logic [5:0]              slot_index,
-  input  logic                    slot_bank,
+  input  logic                    slot_segment_end,
+  input  logic [7:0]              slot_index,
+  input  logic [7:0]              next_diagonal,
 
   input  logic [16*TILES-1:0]     best_metric,
   input  logic [6*TILES-1:0]      best_index,
@@ -25,7 +26,9 @@ module djd_traceback
   input  logic [DECISION_W-1:0]   read_data,
 
   input  logic [127:0]            shift_history,
-  output logic [1:0]              bank_release,
+  output logic                    store_hold,
+  output logic                    request_blocked,
+  output logic                    next_unit_busy,
 
   output logic                    base_valid,
   input  logic                    base_ready,
@@ -34,6 +37,10 @@ module djd_traceback
   input  logic                    end_ready,
   output logic [15:0]             score
 );
+
+  localparam int UNITS       = 2;
+  localparam int COUNT_W     = $clog2(TRACE_DEPTH + 1);
+  localparam int CAPTURE_AGE = 4;
 
   // --------------------------------------------------------------------------
   // Modular comparison
@@ -53,6 +60,13 @@ module djd_traceback
       return right;
     end
     return left;
+  endfunction
+
+  // Diagonal numbers wrap at 256, and every span compared is under 128.
+  function automatic logic below(logic [7:0] diagonal, logic [7:0] limit);
+    logic [7:0] difference;
+    difference = diagonal - limit;
+    return difference[7];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -121,107 +135,129 @@ module djd_traceback
   typedef struct packed {
     logic       run;
     logic       last;
-    logic [5:0] index;
-    logic       bank;
+    logic       segment_end;
+    logic [7:0] index;
   } slot_tag_t;
 
-  slot_tag_t slot_history [4];
+  slot_tag_t slot_history [CAPTURE_AGE];
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
-      for (int age = 0; age < 4; age++) begin
+      for (int age = 0; age < CAPTURE_AGE; age++) begin
         slot_history[age] <= '0;
       end
     end else if (phase == 2'd3) begin
-      slot_history[0].run   <= slot_run;
-      slot_history[0].last  <= slot_last;
-      slot_history[0].index <= slot_index;
-      slot_history[0].bank  <= slot_bank;
-      for (int age = 1; age < 4; age++) begin
+      slot_history[0].run         <= slot_run;
+      slot_history[0].last        <= slot_last;
+      slot_history[0].segment_end <= slot_segment_end;
+      slot_history[0].index       <= slot_index;
+      for (int age = 1; age < CAPTURE_AGE; age++) begin
         slot_history[age] <= slot_history[age-1];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Trace state machine
+  // Trace requests
   // --------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
-    TRACE_IDLE    = 3'd0,
-    TRACE_ADDRESS = 3'd1,
-    TRACE_READ    = 3'd2,
-    TRACE_STEP    = 3'd3,
-    TRACE_DONE    = 3'd4,
-    TRACE_OUTPUT  = 3'd5,
-    TRACE_SCORE   = 3'd6
-  } trace_state_t;
-
-  localparam int STACK_DEPTH = 33;
-
-  trace_state_t trace_state;
-  logic         trace_bank;
-  logic [5:0]   cell_index;
-  logic [5:0]   cell_position;
-  logic [3:0]   cell_state;
-  logic [5:0]   window_last;
-  logic         window_final;
-  logic [2:0]   code;
-  logic         shift_newer;
-  logic         shift_older;
-  logic [1:0]   stack [STACK_DEPTH];
-  logic [5:0]   stack_count;
-
-  // --------------------------------------------------------------------------
-  // Window end capture
-  // --------------------------------------------------------------------------
+  typedef struct packed {
+    candidate_t start;
+    logic [7:0] diagonal;
+    logic [7:0] first;
+    logic [7:0] last;
+    logic       final_trace;
+  } request_t;
 
   slot_tag_t  ending;
   logic       capture;
-  logic [1:0] pending;
-  candidate_t pending_best  [2];
-  logic [5:0] pending_index [2];
-  logic       pending_last  [2];
+  request_t   request;
+  logic       request_pending;
+  logic       request_unit;
+  logic [7:0] emitted_to;
+  logic       dispatch;
+  logic       unit_idle [UNITS];
 
-  assign ending  = slot_history[3];
-  assign capture = advance & (phase == 2'd3) & ending.run & (ending.last | (ending.index == 6'd63));
+  assign ending   = slot_history[CAPTURE_AGE-1];
+  assign capture  = advance & (phase == 2'd3) & ending.run & (ending.last | ending.segment_end);
+  assign dispatch = request_pending & unit_idle[request_unit];
 
+  // For the sequencer's capture hold: the waiting request stays in the
+  // register, or the unit of the next request is still tracing.
+  assign request_blocked = request_pending & ~unit_idle[request_unit];
+  assign next_unit_busy  = ~unit_idle[request_unit ^ request_pending];
+
+  // A segment trace emits the 32 diagonals after the last one emitted, and
+  // the final trace everything up to D.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 2'b00;
+      request_pending <= 1'b0;
+      request_unit    <= 1'b0;
+      emitted_to      <= '0;
     end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (capture && ending.bank == bank[0]) begin
-          pending[bank] <= 1'b1;
-        end else if (trace_state == TRACE_DONE && trace_bank == bank[0]) begin
-          pending[bank] <= 1'b0;
-        end
+      if (capture) begin
+        request_pending <= 1'b1;
+        emitted_to      <= ending.last ? ending.index + 8'd1 : emitted_to + 8'(SEGMENT);
+      end else if (dispatch) begin
+        request_pending <= 1'b0;
+      end
+      if (dispatch) begin
+        request_unit <= ~request_unit;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (capture && ending.bank == bank[0]) begin
-        pending_best[bank]  <= band_best;
-        pending_index[bank] <= ending.index;
-        pending_last[bank]  <= ending.last;
-      end
+    if (capture) begin
+      request.start       <= band_best;
+      request.diagonal    <= ending.index;
+      request.first       <= emitted_to;
+      request.last        <= ending.last ? ending.index : emitted_to + 8'(SEGMENT - 1);
+      request.final_trace <= ending.last;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Code and shift lookup
+  // Trace units
   // --------------------------------------------------------------------------
 
-  logic [7:0]  code_select;
-  logic [2:0]  code_read;
-  logic [63:0] window_shifts;
-  logic [5:0]  shift_offset;
+  typedef enum logic [2:0] {
+    UNIT_IDLE   = 3'd0,
+    UNIT_WAIT   = 3'd1,
+    UNIT_READ   = 3'd2,
+    UNIT_SELECT = 3'd3,
+    UNIT_STEP   = 3'd4,
+    UNIT_DONE   = 3'd5
+  } unit_state_t;
 
-  assign code_select   = {cell_position, cell_state[1:0]};
-  assign window_shifts = shift_history[64*trace_bank+:64];
-  assign shift_offset  = window_last - cell_index;
+  unit_state_t        unit_state    [UNITS];
+  logic [7:0]         cell_index    [UNITS];
+  logic [5:0]         cell_position [UNITS];
+  logic [3:0]         cell_state    [UNITS];
+  logic [7:0]         first_index   [UNITS];
+  logic [7:0]         last_index    [UNITS];
+  logic               final_trace   [UNITS];
+  logic [15:0]        trace_score   [UNITS];
+  logic [2:0]         code          [UNITS];
+  logic               shift_newer   [UNITS];
+  logic               shift_older   [UNITS];
+  logic [1:0]         stack         [UNITS][TRACE_DEPTH];
+  logic [COUNT_W-1:0] stack_count   [UNITS];
+  logic               sending       [UNITS];
+  logic               send_final    [UNITS];
+  logic [15:0]        send_score    [UNITS];
+
+  // --------------------------------------------------------------------------
+  // Code and shift selection
+  // --------------------------------------------------------------------------
+
+  // At most one unit reads in a cycle, so one code select serves both.
+  logic       select_unit;
+  logic [7:0] code_select;
+  logic [2:0] code_read;
+
+  assign select_unit = (unit_state[1] == UNIT_SELECT);
+  assign code_select = {cell_position[select_unit], cell_state[select_unit][1:0]};
 
   always_comb begin
     code_read = '0;
@@ -236,155 +272,289 @@ module djd_traceback
   // Step rules
   // --------------------------------------------------------------------------
 
-  logic       joint_step;
-  logic       origin_step;
-  logic [5:0] step_size;
-  logic       step_stops;
-  logic [5:0] next_index;
-  logic [5:0] next_position;
-  logic [3:0] next_state;
-
-  assign joint_step  = (code <= 3'd4);
-  assign origin_step = (code == 3'd7);
-  assign step_size   = joint_step ? 6'd2 : 6'd1;
-  assign step_stops  = origin_step | (cell_index < step_size);
-  assign next_index  = cell_index - step_size;
-
-  logic       push_newer;
-  logic [6:0] pushed_count;
-
-  assign push_newer   = (code != 3'd0) & (joint_step | origin_step);
-  assign pushed_count = 7'(stack_count) + 7'(push_newer) + 7'(origin_step);
+  logic       joint_step    [UNITS];
+  logic       origin_step   [UNITS];
+  logic       step_stops    [UNITS];
+  logic       step_emits    [UNITS];
+  logic       push_newer    [UNITS];
+  logic       push_older    [UNITS];
+  logic       step_go       [UNITS];
+  logic [7:0] next_index    [UNITS];
+  logic [5:0] next_position [UNITS];
+  logic [3:0] next_state    [UNITS];
 
   always_comb begin
-    if (code == 3'd5) begin
-      next_position = cell_position - 6'd1 + 6'(shift_newer);
-    end else if (code == 3'd6) begin
-      next_position = cell_position + 6'(shift_newer);
-    end else begin
-      next_position = cell_position - 6'd1 + 6'(shift_newer) + 6'(shift_older);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      joint_step[unit]  = (code[unit] <= 3'd4);
+      origin_step[unit] = (code[unit] == 3'd7);
+      next_index[unit]  = cell_index[unit] - (joint_step[unit] ? 8'd2 : 8'd1);
+      step_stops[unit]  = origin_step[unit] | below(next_index[unit], first_index[unit]);
+      step_emits[unit]  = ~below(last_index[unit], cell_index[unit]);
+      push_newer[unit]  = step_emits[unit] & (code[unit] != 3'd0) & (joint_step[unit] | origin_step[unit]);
+      push_older[unit]  = step_emits[unit] & origin_step[unit];
+
+      // A step that emits waits until the unit's previous bases are sent.
+      step_go[unit]     = (unit_state[unit] == UNIT_STEP) & ~(push_newer[unit] & sending[unit]);
+
+      if (code[unit] == 3'd5) begin
+        next_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]);
+      end else if (code[unit] == 3'd6) begin
+        next_position[unit] = cell_position[unit] + 6'(shift_newer[unit]);
+      end else begin
+        next_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]) + 6'(shift_older[unit]);
+      end
+
+      if (joint_step[unit] & (code[unit] != 3'd0)) begin
+        next_state[unit] = {code[unit][1:0] - 2'd1, cell_state[unit][3:2]};
+      end else begin
+        next_state[unit] = cell_state[unit];
+      end
     end
   end
 
-  assign next_state = push_newer & joint_step ? {code[1:0] - 2'd1, cell_state[3:2]} : cell_state;
+  // --------------------------------------------------------------------------
+  // Read port
+  // --------------------------------------------------------------------------
 
-  // --------------------------------------------------------------------------
-  // Trace sequence
-  // --------------------------------------------------------------------------
+  // Unit 0 owns the cycles of phases 0 and 1, unit 1 those of phases 2 and
+  // 3. In each, only the bank that the writer leaves free can be read: bank 1
+  // in even phases and bank 0 in odd ones.
+  logic [1:0] owner_phase;
+  logic       owner;
+  logic       free_bank;
+  logic       want        [UNITS];
+  logic       want_bank   [UNITS];
+  logic [7:0] want_index  [UNITS];
+  logic [3:0] want_state  [UNITS];
+  logic       issue       [UNITS];
+
+  assign owner_phase = phase + 2'd1;
+  assign owner       = owner_phase[1];
+  assign free_bank   = ~owner_phase[0];
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit_state[unit] == UNIT_STEP) begin
+        want[unit]       = step_go[unit] & ~step_stops[unit];
+        want_index[unit] = next_index[unit];
+        want_state[unit] = next_state[unit];
+      end else begin
+        want[unit]       = (unit_state[unit] == UNIT_WAIT);
+        want_index[unit] = cell_index[unit];
+        want_state[unit] = cell_state[unit];
+      end
+      want_bank[unit] = want_state[unit][2];
+      issue[unit]     = want[unit] & (owner == unit[0]) & (want_bank[unit] == free_bank);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trace_state   <= TRACE_IDLE;
-      trace_bank    <= 1'b0;
-      bank_release  <= 2'b00;
-      read_enable   <= 1'b0;
-      read_bank     <= 1'b0;
-      read_address  <= '0;
-      cell_index    <= '0;
-      cell_position <= '0;
-      cell_state    <= '0;
-      window_last   <= '0;
-      window_final  <= 1'b0;
-      code          <= '0;
-      shift_newer   <= 1'b0;
-      shift_older   <= 1'b0;
-      stack_count   <= '0;
-      base_valid    <= 1'b0;
-      base          <= '0;
-      end_valid     <= 1'b0;
-      score         <= '0;
-    end else begin
-      bank_release <= 2'b00;
       read_enable  <= 1'b0;
-      case (trace_state)
-        TRACE_IDLE: begin
-          if (pending[trace_bank]) begin
-            cell_index    <= pending_index[trace_bank];
-            cell_position <= pending_best[trace_bank].position;
-            cell_state    <= pending_best[trace_bank].state;
-            window_last   <= pending_index[trace_bank];
-            window_final  <= pending_last[trace_bank];
-            score         <= pending_best[trace_bank].metric;
-            read_bank     <= trace_bank;
-            read_address  <= {pending_index[trace_bank], pending_best[trace_bank].state[3:2]};
-            if (pending_best[trace_bank].valid) begin
-              read_enable <= 1'b1;
-              trace_state <= TRACE_ADDRESS;
-            end else begin
-              trace_state <= TRACE_DONE;
-            end
-          end
-        end
-        TRACE_ADDRESS: begin
-          trace_state <= TRACE_READ;
-        end
-        TRACE_READ: begin
-          code        <= (cell_position < 6'(BAND)) ? code_read : 3'd0;
-          shift_newer <= window_shifts[shift_offset + 6'd1];
-          shift_older <= window_shifts[shift_offset + 6'd2];
-          trace_state <= TRACE_STEP;
-        end
-        TRACE_STEP: begin
-          stack_count <= (pushed_count > 7'(STACK_DEPTH)) ? 6'(STACK_DEPTH) : pushed_count[5:0];
-          if (step_stops) begin
-            trace_state <= TRACE_DONE;
-          end else begin
-            cell_index    <= next_index;
-            cell_position <= next_position;
-            cell_state    <= next_state;
-            read_enable   <= 1'b1;
-            read_address  <= {next_index, next_state[3:2]};
-            trace_state   <= TRACE_ADDRESS;
-          end
-        end
-        TRACE_DONE: begin
-          bank_release[trace_bank] <= 1'b1;
-          trace_bank               <= ~trace_bank;
-          trace_state              <= TRACE_OUTPUT;
-        end
-        TRACE_OUTPUT: begin
-          if (!base_valid || base_ready) begin
-            if (stack_count != 6'd0) begin
-              // The pop is decoded per entry, so that no count reads past
-              // the end of the stack.
-              for (int entry = 0; entry < STACK_DEPTH; entry++) begin
-                if (stack_count == 6'(entry + 1)) begin
-                  base <= stack[entry];
-                end
-              end
-              base_valid  <= 1'b1;
-              stack_count <= stack_count - 6'd1;
-            end else begin
-              base_valid  <= 1'b0;
-              end_valid   <= window_final;
-              trace_state <= window_final ? TRACE_SCORE : TRACE_IDLE;
-            end
-          end
-        end
-        default: begin
-          if (end_ready) begin
-            end_valid   <= 1'b0;
-            trace_state <= TRACE_IDLE;
-          end
-        end
-      endcase
+      read_bank    <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_enable  <= issue[owner];
+      read_bank    <= want_bank[owner];
+      read_address <= {want_index[owner][6:0], want_state[owner][3]};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Reversal stack
+  // Unit sequence
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      unit_idle[unit] = (unit_state[unit] == UNIT_IDLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        unit_state[unit]    <= UNIT_IDLE;
+        cell_index[unit]    <= '0;
+        cell_position[unit] <= '0;
+        cell_state[unit]    <= '0;
+        first_index[unit]   <= '0;
+        last_index[unit]    <= '0;
+        final_trace[unit]   <= 1'b0;
+        trace_score[unit]   <= '0;
+        code[unit]          <= '0;
+        shift_newer[unit]   <= 1'b0;
+        shift_older[unit]   <= 1'b0;
+      end
+    end else begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        case (unit_state[unit])
+          UNIT_IDLE: begin
+            if (dispatch && request_unit == unit[0]) begin
+              cell_index[unit]    <= request.diagonal;
+              cell_position[unit] <= request.start.position;
+              cell_state[unit]    <= request.start.state;
+              first_index[unit]   <= request.first;
+              last_index[unit]    <= request.last;
+              final_trace[unit]   <= request.final_trace;
+              trace_score[unit]   <= request.start.metric;
+              unit_state[unit]    <= request.start.valid ? UNIT_WAIT : UNIT_DONE;
+            end
+          end
+          UNIT_WAIT: begin
+            if (issue[unit]) begin
+              unit_state[unit] <= UNIT_READ;
+            end
+          end
+          UNIT_READ: begin
+            unit_state[unit] <= UNIT_SELECT;
+          end
+          UNIT_SELECT: begin
+            code[unit]        <= (cell_position[unit] < 6'(BAND)) ? code_read : 3'd0;
+            shift_newer[unit] <= shift_history[7'(cell_index[unit] - 8'd1)];
+            shift_older[unit] <= shift_history[7'(cell_index[unit] - 8'd2)];
+            unit_state[unit]  <= UNIT_STEP;
+          end
+          UNIT_STEP: begin
+            if (step_go[unit]) begin
+              cell_index[unit]    <= next_index[unit];
+              cell_position[unit] <= next_position[unit];
+              cell_state[unit]    <= next_state[unit];
+              if (step_stops[unit]) begin
+                unit_state[unit] <= UNIT_DONE;
+              end else if (issue[unit]) begin
+                unit_state[unit] <= UNIT_READ;
+              end else begin
+                unit_state[unit] <= UNIT_WAIT;
+              end
+            end
+          end
+          default: begin
+            if (!sending[unit]) begin
+              unit_state[unit] <= UNIT_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reversal buffers and output order
   // --------------------------------------------------------------------------
 
   // Bases are pushed newest first while tracing backward and popped in
   // forward order. The origin pushes its newer base ahead of the older one.
+  // Units send in the order of their requests, which alternate.
+  logic output_unit;
+  logic output_free;
+  logic pop_base;
+  logic pop_end;
+  logic pop_skip;
+
+  assign output_free = (~base_valid | base_ready) & (~end_valid | end_ready);
+  assign pop_base    = output_free & sending[output_unit] & (stack_count[output_unit] != '0);
+  assign pop_end     = output_free & sending[output_unit] & (stack_count[output_unit] == '0) & send_final[output_unit];
+  assign pop_skip    = sending[output_unit] & (stack_count[output_unit] == '0) & ~send_final[output_unit];
+
+  logic popped [UNITS];
+  logic closed [UNITS];
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      popped[unit] = pop_base & (output_unit == unit[0]);
+      closed[unit] = (pop_end | pop_skip) & (output_unit == unit[0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (trace_state == TRACE_STEP) begin
-      if (push_newer && stack_count < 6'(STACK_DEPTH)) begin
-        stack[stack_count] <= cell_state[1:0];
+    if (!rst_n) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        stack_count[unit] <= '0;
+        sending[unit]     <= 1'b0;
+        send_final[unit]  <= 1'b0;
+        send_score[unit]  <= '0;
       end
-      if (origin_step && stack_count < 6'(STACK_DEPTH - 1)) begin
-        stack[stack_count + 6'd1] <= cell_state[3:2];
+    end else begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (popped[unit]) begin
+          stack_count[unit] <= stack_count[unit] - COUNT_W'(1);
+        end else if (step_go[unit]) begin
+          stack_count[unit] <= stack_count[unit] + COUNT_W'(push_newer[unit]) + COUNT_W'(push_older[unit]);
+        end
+
+        if (unit_state[unit] == UNIT_DONE && !sending[unit]) begin
+          sending[unit]    <= 1'b1;
+          send_final[unit] <= final_trace[unit];
+          send_score[unit] <= trace_score[unit];
+        end else if (closed[unit]) begin
+          sending[unit] <= 1'b0;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (step_go[unit]) begin
+        if (push_newer[unit]) begin
+          stack[unit][stack_count[unit]] <= cell_state[unit][1:0];
+        end
+        if (push_older[unit]) begin
+          stack[unit][stack_count[unit] + COUNT_W'(1)] <= cell_state[unit][3:2];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_unit <= 1'b0;
+      base_valid  <= 1'b0;
+      base        <= '0;
+      end_valid   <= 1'b0;
+      score       <= '0;
+    end else begin
+      if (output_free) begin
+        base_valid <= pop_base;
+        end_valid  <= pop_end;
+      end
+      if (pop_base) begin
+        for (int entry = 0; entry < TRACE_DEPTH; entry++) begin
+          if (stack_count[output_unit] == COUNT_W'(entry + 1)) begin
+            base <= stack[output_unit][entry];
+          end
+        end
+      end
+      if (pop_end) begin
+        score <= send_score[output_unit];
+      end
+      if (pop_end || pop_skip) begin
+        output_unit <= ~output_unit;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Store hold
+  // --------------------------------------------------------------------------
+
+  // The run slot of diagonal m is held while a trace in progress or waiting
+  // still needs diagonal m - 128, which that slot's shift would overwrite.
+  logic unit_needs [UNITS];
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      unit_needs[unit] = (unit_state[unit] != UNIT_IDLE) & (unit_state[unit] != UNIT_DONE)
+                       & ~below(next_diagonal - 8'd128, first_index[unit]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_hold <= 1'b0;
+    end else begin
+      store_hold <= unit_needs[0] | unit_needs[1]
+                  | (request_pending & ~below(next_diagonal - 8'd128, request.first));
     end
   end
 
