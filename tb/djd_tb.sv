@@ -26,6 +26,18 @@ module djd_tb;
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
   // --------------------------------------------------------------------------
+  // Traceback segments
+  // --------------------------------------------------------------------------
+
+  localparam int SEGMENT_LENGTH = 32;
+  localparam int REGION_LENGTH  = 28;
+
+  // Last diagonal of the convergence region of segment j, e(j)
+  function automatic int trace_start(int segment);
+    return SEGMENT_LENGTH * segment + SEGMENT_LENGTH - 1 + REGION_LENGTH;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
 
@@ -399,6 +411,28 @@ module djd_tb;
     foreach (tile_table[w]) tile_table[w] = '0;
   end
 
+  // Segment j is traced on its own while e(j) < D, and the final trace
+  // starts on D.
+  function automatic void check_trace_starts(expected_read expected);
+    int final_diagonal;
+    int starts[$];
+    final_diagonal = expected.template_length + expected.complement_length - 2;
+    for (int segment = 0; trace_start(segment) < final_diagonal; segment++)
+      starts.push_back(trace_start(segment));
+    starts.push_back(final_diagonal);
+    if (expected.trace_start != starts)
+      report_error($sformatf("read %0d (D = %0d): model traces from diagonals %s, specified %s",
+                             expected.id, final_diagonal, number_list(expected.trace_start),
+                             number_list(starts)));
+  endfunction
+
+  function automatic string number_list(int numbers[$]);
+    string text;
+    text = "";
+    foreach (numbers[k]) text = {text, (k == 0) ? "" : " ", $sformatf("%0d", numbers[k])};
+    return text;
+  endfunction
+
   task automatic send_read(frame_t template_frames[$], frame_t complement_frames[$]);
     expected_read expected;
     expected = new();
@@ -406,6 +440,7 @@ module djd_tb;
     expected.template_length = template_frames.size();
     expected.complement_length = complement_frames.size();
     reference_model::decode(template_frames, complement_frames, tile_table, expected);
+    check_trace_starts(expected);
     expect_queue.push_back(expected);
     foreach (template_frames[i])
       source_queue[0].push_back({i == template_frames.size() - 1, template_frames[i]});
@@ -650,7 +685,13 @@ module djd_tb;
   // Bring-up
   // --------------------------------------------------------------------------
 
+  // A run may hold several tests, each starting from its own bring-up
   task automatic bring_up(table_t words);
+    source_gap_pct = '{0, 0};
+    source_pause = '{1'b0, 1'b0};
+    sink_gap_pct = 0;
+    sink_stall = 1'b0;
+    stall_expected = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (24) @(posedge clk);
@@ -666,40 +707,81 @@ module djd_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Workload: cycles per diagonal from two read lengths
+  // Workload: cycles per diagonal in the steady state of long reads
   // --------------------------------------------------------------------------
 
-  task automatic read_period(int length, int repeats, output real period);
-    frame_t template_frames[$];
-    frame_t complement_frames[$];
-    int first;
-    noisy_read(length, length, 25, template_frames, complement_frames);
+  // Repeats of one read follow each other with no gap, so that their score
+  // beats come one read period apart. The first read starts from an idle
+  // array and is left out. Where a read has an odd number of traces, its
+  // repeats alternate between the trace units, whose read cycles lie two
+  // cycles apart, so the period is taken over an even number of reads.
+  task automatic read_period(frame_t template_frames[$], frame_t complement_frames[$],
+                             int repeats, bit stays, output real period);
     score_cycles.delete();
     for (int r = 0; r < repeats; r++) send_read(template_frames, complement_frames);
+    if (stays && expect_queue[$].count != 16'd2)
+      report_error($sformatf("read of stays gives %0d bases in the model, the origin's 2 intended",
+                             expect_queue[$].count));
     wait_idle();
-    first = score_cycles.size() - repeats + 1;
-    period = real'(score_cycles[score_cycles.size() - 1] - score_cycles[first]) / real'(repeats - 2);
+    if (score_cycles.size() != repeats) begin
+      report_error($sformatf("%0d score beats for %0d reads", score_cycles.size(), repeats));
+      period = 0.0;
+      return;
+    end
+    period = real'(score_cycles[repeats - 1] - score_cycles[1]) / real'(repeats - 2);
   endtask
 
+  // The two lengths differ by a multiple of 64 diagonals, so that both reads
+  // end at the same offset in a segment with the same parity of traces, and
+  // whatever the end of a read costs is the same in both periods. Their
+  // difference then counts run slots alone.
+  task automatic diagonal_cost(bit stays, output real per_diagonal);
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    int lengths[2] = '{160, 288};
+    int diagonals[2];
+    real periods[2];
+    string kind;
+    for (int k = 0; k < 2; k++) begin
+      diagonals[k] = 2 * lengths[k] - 1;
+      if (stays) begin
+        template_frames.delete();
+        complement_frames.delete();
+        repeat (lengths[k]) begin
+          template_frames.push_back(uniform_frame(random_byte(-20, 20)));
+          complement_frames.push_back(uniform_frame(random_byte(-20, 20)));
+        end
+      end else begin
+        derived_read_sized(lengths[k], lengths[k], template_frames, complement_frames);
+      end
+      read_period(template_frames, complement_frames, 6, stays, periods[k]);
+    end
+    per_diagonal = (periods[1] - periods[0]) / real'(diagonals[1] - diagonals[0]);
+    kind = stays ? "single-strand stays" : "sequence-derived";
+    $display("%s: read period %0.2f cycles at %0d diagonals, %0.2f at %0d, overhead %0.2f slots",
+             kind, periods[0], diagonals[0],
+             periods[1], diagonals[1], (periods[0] - per_diagonal * real'(diagonals[0])) / 4.0);
+  endtask
+
+  // Sequence-derived reads, whose traces step back mostly two diagonals a
+  // step, and reads of single-strand stays alone, whose traces take one step
+  // a diagonal and so hold their first diagonal longest.
   task automatic test_workload();
     table_t words;
-    real short_period;
-    real long_period;
+    real derived_cost;
+    real stay_cost;
     real per_diagonal;
-    int short_length = 24;
-    int long_length = 56;
-    typical_table(words);
+    likelihood_table(words);
     bring_up(words);
-    read_period(short_length, 5, short_period);
-    read_period(long_length, 5, long_period);
-    per_diagonal = (long_period - short_period) / real'(2 * (long_length - short_length));
-    $display("read period %0.1f cycles at %0d frames, %0.1f at %0d frames", short_period,
-             short_length, long_period, long_length);
-    $display("per-read overhead %0.1f cycles",
-             short_period - per_diagonal * real'(2 * short_length - 1));
+    diagonal_cost(1'b0, derived_cost);
+    stay_table(words);
+    load_table(words);
+    diagonal_cost(1'b1, stay_cost);
+    per_diagonal = (derived_cost > stay_cost) ? derived_cost : stay_cost;
     $display("FIGURE diagonal_cycles %0.2f", per_diagonal);
-    if (per_diagonal > 4.0)
-      report_error($sformatf("%0.2f cycles per diagonal, 4 specified", per_diagonal));
+    if (derived_cost > 4.005 || derived_cost < 3.995 || stay_cost > 4.005 || stay_cost < 3.995)
+      report_error($sformatf("%0.3f and %0.3f cycles per diagonal in long reads, 4 specified",
+                             derived_cost, stay_cost));
   endtask
 
   // --------------------------------------------------------------------------
@@ -748,17 +830,28 @@ module djd_tb;
   // Long reads that take the band to both lattice ends
   // --------------------------------------------------------------------------
 
-  // The first window ends on diagonal 63, where the complement column lies
-  // at the intended position. Traceback starts there.
+  // Once rule 1 makes the band follow the end of the complement, it shifts on
+  // every diagonal and complement frame j stays at position Nc - 1 - j. With
+  // 66 x 40 frames that lasts until the template end stops the band at
+  // diagonal 69, past e(0) = 59, where the first trace starts. The read
+  // ends on diagonal 104, so that trace is a segment trace of its own.
   task automatic send_column_read(int position, int state);
     frame_t template_frames[$];
     frame_t complement_frames[$];
     djd_model_pkg::djd_entry_t best;
+    int start;
     column_read(66, 40, 39 - position, state, template_frames, complement_frames);
     send_read(template_frames, complement_frames);
-    best = expect_queue[$].window_best[0];
+    start = expect_queue[$].trace_start[0];
+    best = expect_queue[$].trace_best[0];
+    if (start != trace_start(0) || expect_queue[$].trace_start.size() != 3)
+      report_error($sformatf("column read: %0d traces in the model, the first from diagonal %0d",
+                             expect_queue[$].trace_start.size(), start));
+    else if (start - expect_queue[$].lo[start] != 39)
+      report_error($sformatf("column read: band bottom at complement frame %0d on diagonal %0d",
+                             start - expect_queue[$].lo[start], start));
     if (!best.valid || int'(best.position) != position || int'(best.state) != state)
-      report_error($sformatf("column read: window best at position %0d state %0d, not %0d and %0d",
+      report_error($sformatf("column read: first trace starts at position %0d state %0d, not %0d and %0d",
                              best.position, best.state, position, state));
   endtask
 
@@ -771,7 +864,7 @@ module djd_tb;
     send_random_read(200, 380);
     wait_idle();
 
-    // band best of the first window end in every tile, in states of every phase
+    // first trace start in every tile, in states of every phase
     column_table(words);
     load_table(words);
     for (int tile = 0; tile < TILES; tile++)
@@ -815,7 +908,7 @@ module djd_tb;
     stall_expected = 1'b0;
     wait_idle();
 
-    // output held for long enough to fill the traceback banks
+    // output held for long enough that the store hold stops the array
     sink_stall = 1'b1;
     stall_expected = 1'b1;
     send_random_read(150, 150);
@@ -1193,6 +1286,39 @@ module djd_tb;
                              expect_queue[$].score, intended));
   endtask
 
+  // With every score zero all states of a cell tie, so a trace starts in
+  // state 0 and keeps it down to the origin, whose bases AA are the read's
+  // only ones. A tie that a tile best gives to a later state changes them.
+  task automatic send_tied_start_read(int template_length, int complement_length, int position);
+    djd_model_pkg::djd_entry_t best;
+    send_uniform_read(template_length, complement_length, 0);
+    best = expect_queue[$].trace_best[0];
+    if (!best.valid || int'(best.position) != position || best.state != 4'd0)
+      report_error($sformatf("tied read %0d x %0d: first trace starts at position %0d state %0d, not %0d and 0",
+                             template_length, complement_length, best.position, best.state,
+                             position));
+  endtask
+
+  // The first trace of a read with D <= 59 starts from the end cell, at
+  // p = Nt + BAND/2 - 2 while the band holds still. The end cell never lies
+  // below p = BAND/2 - 1, so the lower tiles are reached through segment 0
+  // of longer reads, which starts from the lowest valid cell of e(0). With
+  // Nc = e(0) + 1 that is frame 0, at p = BAND - Nt once the band top has
+  // reached the last template frame. With D = e(0) + 1 and Nt <= BAND/2 + 1
+  // it lies at p = Nt + BAND/2 - 3.
+  task automatic send_tied_tile_reads(int tile);
+    int position;
+    position = 3 * tile + tile % 3;
+    if (position >= BAND / 2 - 1)
+      send_tied_start_read(position - BAND / 2 + 2, 3 * tile, position);
+    position = 3 * tile + (tile + 1) % 3;
+    if (position < BAND / 2 - 1)
+      send_tied_start_read(BAND - position, trace_start(0) + 1, position);
+    else
+      send_tied_start_read(position - BAND / 2 + 3, trace_start(0) + BAND / 2 - position,
+                           position);
+  endtask
+
   int tie_shapes[4][2] = '{'{19, 19}, '{26, 13}, '{13, 26}, '{11, 9}};
   int stay_lengths[3]  = '{36, 28, 44};
   int stay_values[3]   = '{30, 40, 20};
@@ -1215,6 +1341,9 @@ module djd_tb;
     bring_up(words);
     send_uniform_read(20, 20, 0);
     send_uniform_read(9, 14, 0);
+
+    // trace starts in every tile
+    for (int tile = 0; tile < TILES; tile++) send_tied_tile_reads(tile);
 
     // large positive and negative metrics that wrap
     scores = '{127, 127, 127, 127, 127, 127, 127};
@@ -1331,6 +1460,191 @@ module djd_tb;
     send_random_read(120, 120);
     send_random_read(200, 200);
     wait_idle();
+
+    // Case 1: independent 64-diagonal windows emitted the joint shift from
+    // diagonal 62 to 64 twice, ACGG where the whole read gives ACG.
+    seam_table(words);
+    load_table(words);
+    send_seam_read(40, 32, -5, 0);
+    $display("review case 1: model %s, whole read %s",
+             base_string(expect_queue[$].bases, 100), base_string(expect_queue[$].ideal_bases, 100));
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Segment seams
+  // --------------------------------------------------------------------------
+
+  // Where the traces of neighbouring segments merge, the model's segmented
+  // bases equal a trace of the whole read.
+  function automatic void check_whole_read(expected_read expected, string what);
+    if (expected.bases != expected.ideal_bases)
+      report_error($sformatf("%s, read %0d (%0d x %0d frames, D = %0d): model's segments give %s, the whole read %s",
+                             what, expected.id, expected.template_length,
+                             expected.complement_length,
+                             expected.template_length + expected.complement_length - 2,
+                             base_string(expected.bases, 1000),
+                             base_string(expected.ideal_bases, 1000)));
+  endfunction
+
+  task automatic send_seam_read(int frames, int switch_frame, int near_tie, int lead);
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    seam_read(frames, switch_frame, near_tie, lead, template_frames, complement_frames);
+    send_read(template_frames, complement_frames);
+    check_whole_read(expect_queue[$], $sformatf("seam read with switch %0d, tie %0d, lead %0d",
+                                                switch_frame, near_tie, lead));
+  endtask
+
+  // Strands within three frames of each other
+  task automatic send_read_ending_on(int final_diagonal, bit derived);
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    int template_length;
+    template_length = (final_diagonal + 2) / 2 + int'($urandom_range(6)) - 3;
+    if (derived) begin
+      derived_read_sized(template_length, final_diagonal + 2 - template_length, template_frames,
+                         complement_frames);
+      send_read(template_frames, complement_frames);
+      check_whole_read(expect_queue[$], "sequence-derived read");
+    end else begin
+      random_read(template_length, final_diagonal + 2 - template_length, template_frames,
+                  complement_frames);
+      send_read(template_frames, complement_frames);
+    end
+  endtask
+
+  task automatic send_derived_read(int template_length, int complement_length);
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    derived_read_sized(template_length, complement_length, template_frames, complement_frames);
+    send_read(template_frames, complement_frames);
+  endtask
+
+  task automatic stall_output(int cycles);
+    sink_stall = 1'b1;
+    stall_expected = 1'b1;
+    wait_cycles(cycles);
+    sink_stall = 1'b0;
+    stall_expected = 1'b0;
+  endtask
+
+  int seam_switches[10] = '{14, 15, 16, 17, 18, 30, 31, 32, 33, 34};
+  int seam_ties[3]      = '{-5, -20, -1};
+
+  // Final diagonals on and just past the trace starts e(0) to e(3)
+  int start_ends[9]     = '{59, 60, 61, 91, 92, 123, 124, 155, 156};
+
+  // Long reads, reads of one to three frames and reads that end on a trace
+  // start, back to back
+  int mixed_lengths[14][2] = '{'{300, 301}, '{1, 1}, '{2, 1}, '{30, 31}, '{1, 2}, '{31, 31},
+                               '{200, 210}, '{3, 2}, '{62, 63}, '{33, 30}, '{250, 240}, '{1, 1},
+                               '{120, 121}, '{1, 1}};
+
+  task automatic test_seam();
+    table_t words;
+    int accepted;
+
+    // Near-ties beside the segment edges 32 and 64, and joint steps that
+    // end on, start from or step over an edge
+    seam_table(words);
+    bring_up(words);
+    for (int lead = 0; lead <= 1; lead++)
+      foreach (seam_switches[k])
+        foreach (seam_ties[t])
+          send_seam_read(2 * seam_switches[k] + 10 + 9 * t, seam_switches[k], seam_ties[t], lead);
+    wait_idle(80000);
+
+    // read ends at every offset of segments 2 and 3, and on the trace starts
+    likelihood_table(words);
+    load_table(words);
+    for (int segment = 2; segment <= 3; segment++)
+      for (int offset = 0; offset < SEGMENT_LENGTH; offset++)
+        send_read_ending_on(SEGMENT_LENGTH * segment + offset, 1'b1);
+    foreach (start_ends[r]) send_read_ending_on(start_ends[r], 1'b1);
+    wait_idle(80000);
+
+    // the same on random scores, where the traces need not merge
+    random_table(-128, 127, words);
+    load_table(words);
+    for (int segment = 2; segment <= 3; segment++)
+      for (int offset = 0; offset < SEGMENT_LENGTH; offset++)
+        send_read_ending_on(SEGMENT_LENGTH * segment + offset, 1'b0);
+    foreach (start_ends[r]) send_read_ending_on(start_ends[r], 1'b0);
+    wait_idle(80000);
+
+    // short and long reads with no gap between them
+    likelihood_table(words);
+    load_table(words);
+    foreach (mixed_lengths[r]) send_derived_read(mixed_lengths[r][0], mixed_lengths[r][1]);
+    wait_idle(40000);
+
+    // A full output while traces are in progress. The longest hold must
+    // stop the array by the store rule, and the inputs with it.
+    send_derived_read(500, 510);
+    send_derived_read(420, 400);
+    send_derived_read(30, 31);
+    send_derived_read(350, 360);
+    send_derived_read(300, 300);
+    wait_cycles(1500);
+    sink_stall = 1'b1;
+    stall_expected = 1'b1;
+    wait_cycles(1700);
+    accepted = source_sent[0] + source_sent[1];
+    wait_cycles(800);
+    if (source_sent[0] + source_sent[1] != accepted)
+      report_error($sformatf("inputs took %0d frames after 1700 cycles of a full output",
+                             source_sent[0] + source_sent[1] - accepted));
+    if (source_queue[0].size() + source_queue[1].size() == 0)
+      report_error("no frames left to offer during the full output");
+    sink_stall = 1'b0;
+    stall_expected = 1'b0;
+    repeat (5) begin
+      wait_cycles(100 + int'($urandom_range(600)));
+      stall_output(200 + int'($urandom_range(700)));
+    end
+
+    // from the cycle in which a base beat is taken
+    do @(posedge clk); while (!(base_axis_tvalid && base_axis_tready && !base_axis_tuser));
+    stall_output(600);
+    wait_idle(40000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence-derived workload
+  // --------------------------------------------------------------------------
+
+  int sequence_reads = 64;
+
+  // Reads follow each other with no gap, a few ahead of the output.
+  task automatic test_sequence();
+    table_t words;
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    int final_diagonal;
+    int differences;
+    longint diagonals;
+    likelihood_table(words);
+    bring_up(words);
+    differences = 0;
+    diagonals = 0;
+    for (int r = 0; r < sequence_reads; r++) begin
+      do begin
+        derived_read(34 + int'($urandom_range(650)), template_frames, complement_frames);
+        final_diagonal = template_frames.size() + complement_frames.size() - 2;
+      end while (final_diagonal < 100 || final_diagonal > 2000);
+      while (expect_queue.size() >= 3) @(posedge clk);
+      send_read(template_frames, complement_frames);
+      diagonals += longint'(final_diagonal) + 1;
+      if (expect_queue[$].bases != expect_queue[$].ideal_bases) begin
+        differences++;
+        check_whole_read(expect_queue[$], "sequence-derived read");
+      end
+    end
+    wait_idle(40000);
+    $display("%0d sequence-derived reads of %0d diagonals in all", sequence_reads, diagonals);
+    $display("FIGURE sequence_reads %0d", sequence_reads);
+    $display("FIGURE segmented_not_whole %0d", differences);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1341,8 +1655,10 @@ module djd_tb;
     table_t words;
     base_t path[$];
     expected_read expected;
+    int checked;
     path_table(words);
     bring_up(words);
+    checked = reads_checked;
 
     path = '{2'd0, 2'd1, 2'd2, 2'd3};
     send_sequence_read(path);
@@ -1355,32 +1671,16 @@ module djd_tb;
     path = '{2'd2, 2'd0, 2'd3};
     send_sequence_read(path);
     wait_idle();
-    if (reads_checked != 3) report_error($sformatf("%0d reads checked, 3 sent", reads_checked));
+    if (reads_checked - checked != 3)
+      report_error($sformatf("%0d reads checked, 3 sent", reads_checked - checked));
   endtask
 
   // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
-  initial begin
-    int seed;
-    int timeout_cycles;
-    seed = 1;
-    timeout_cycles = 80000;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
-    void'($urandom(seed));
-    fork
-      begin
-        wait_cycles(timeout_cycles);
-        report_error($sformatf("watchdog: %0d cycles reached with %0d reads outstanding",
-                               timeout_cycles, expect_queue.size()));
-        finish_run();
-      end
-    join_none
-    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":   test_workload();
       "random":     test_random();
       "short":      test_short();
@@ -1392,8 +1692,51 @@ module djd_tb;
       "wrap":       test_wrap();
       "review":     test_review();
       "origin":     test_origin();
-      default:      report_error($sformatf("unknown test %s", test_name));
+      "seam":       test_seam();
+      "sequence":   test_sequence();
+      default:      report_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas
+  initial begin
+    int seed;
+    int timeout_cycles;
+    string tests[$];
+    int from;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reads=%d", sequence_reads));
+    void'($urandom(seed));
+
+    from = 0;
+    for (int c = 0; c <= test_name.len(); c++) begin
+      if (c == test_name.len() || test_name[c] == ",") begin
+        tests.push_back(test_name.substr(from, c - 1));
+        from = c + 1;
+      end
+    end
+
+    timeout_cycles = 0;
+    foreach (tests[t])
+      case (tests[t])
+        "sequence": timeout_cycles += 40000 + 6000 * sequence_reads;
+        "seam":     timeout_cycles += 250000;
+        default:    timeout_cycles += 80000;
+      endcase
+    void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+    fork
+      begin
+        wait_cycles(timeout_cycles);
+        report_error($sformatf("watchdog: %0d cycles reached with %0d reads outstanding",
+                               timeout_cycles, expect_queue.size()));
+        finish_run();
+      end
+    join_none
+
+    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    foreach (tests[t]) run_test(tests[t]);
     wait_cycles(300);
     if (expect_queue.size() != 0)
       report_error($sformatf("%0d reads never came out", expect_queue.size()));

@@ -21,7 +21,9 @@ package djd_tb_pkg;
     logic [15:0] count;
     logic        end_valid;
     int          lo[$];
-    djd_model_pkg::djd_entry_t window_best[$];
+    base_t       ideal_bases[$];
+    djd_model_pkg::djd_entry_t trace_best[$];
+    int          trace_start[$];
   endclass
 
   // --------------------------------------------------------------------------
@@ -32,7 +34,8 @@ package djd_tb_pkg;
   class reference_model;
 
     // djd_decode gives the same bases, score and count; the full record adds
-    // whether the end cell is valid, without which the score is not defined.
+    // whether the end cell is valid, without which the score is not defined,
+    // and the trace of the whole read.
     static function void decode(frame_t template_frames[$], frame_t complement_frames[$],
                                 table_t words, expected_read expected);
       djd_model_pkg::djd_read_t read;
@@ -42,7 +45,9 @@ package djd_tb_pkg;
       expected.count = read.count;
       expected.end_valid = read.end_valid;
       expected.lo = read.lo;
-      expected.window_best = read.window_best;
+      expected.ideal_bases = read.ideal_bases;
+      expected.trace_best = read.trace_best;
+      expected.trace_start = read.trace_start;
     endfunction
 
   endclass
@@ -157,6 +162,29 @@ package djd_tb_pkg;
     code_table(scores, words);
   endfunction
 
+  // Joint shifts 0, joint stay -8 and single-strand stays -4, for emissions
+  // that stand for log-likelihoods
+  function automatic void likelihood_table(output table_t words);
+    int scores[7] = '{-8, 0, 0, 0, 0, -4, -4};
+    code_table(scores, words);
+  endfunction
+
+  // Joint candidates free, single-strand stays -10
+  function automatic void seam_table(output table_t words);
+    int scores[7] = '{0, 0, 0, 0, 0, -10, -10};
+    code_table(scores, words);
+  endfunction
+
+  // Joint candidates far below the stays. On frames whose 16 bytes are equal,
+  // all states of a cell share one metric. Of the two stay predecessors of a
+  // cell, the one in the band is reached from its joint predecessor by a stay
+  // that adds at least twice the lowest byte, so with bytes of -20 to +20 no
+  // joint candidate wins and every path moves back one diagonal a step.
+  function automatic void stay_table(output table_t words);
+    int scores[7] = '{-128, -128, -128, -128, -128, 0, 0};
+    code_table(scores, words);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
@@ -254,6 +282,129 @@ package djd_tb_pkg;
     complement_frames.delete();
     for (int i = 0; i < template_length; i++) template_frames.push_back(random_frame(-128, 127));
     for (int j = 0; j < complement_length; j++) complement_frames.push_back(random_frame(-128, 127));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sequence-derived reads
+  // --------------------------------------------------------------------------
+
+  // The true state's byte is noise in -12 to +12, and every other byte lies
+  // 24 below it with noise of its own.
+  function automatic frame_t likelihood_frame(int true_state);
+    frame_t frame;
+    int value;
+    for (int s = 0; s < 16; s++) begin
+      value = int'($urandom_range(24)) - 12 - ((s == true_state) ? 0 : 24);
+      frame[8*s +: 8] = value[7:0];
+    end
+    return frame;
+  endfunction
+
+  // Base position k of a random sequence has the two-base state of bases k-1
+  // and k. Each strand gives it one frame, or two where its doubled flag is set.
+  function automatic void derived_frames(base_t path[$], bit template_doubled[$],
+                                         bit complement_doubled[$],
+                                         output frame_t template_frames[$],
+                                         output frame_t complement_frames[$]);
+    int state;
+    template_frames.delete();
+    complement_frames.delete();
+    for (int k = 1; k < path.size(); k++) begin
+      state = 4 * path[k-1] + path[k];
+      repeat (1 + int'(template_doubled[k-1])) template_frames.push_back(likelihood_frame(state));
+      repeat (1 + int'(complement_doubled[k-1])) complement_frames.push_back(likelihood_frame(state));
+    end
+  endfunction
+
+  function automatic void random_bases(int length, output base_t path[$]);
+    path.delete();
+    repeat (length) path.push_back(base_t'($urandom_range(3)));
+  endfunction
+
+  // Each position is doubled with probability one half
+  function automatic void derived_read(int positions, output frame_t template_frames[$],
+                                       output frame_t complement_frames[$]);
+    base_t path[$];
+    bit    template_doubled[$];
+    bit    complement_doubled[$];
+    random_bases(positions + 1, path);
+    repeat (positions) begin
+      template_doubled.push_back(1'($urandom_range(1)));
+      complement_doubled.push_back(1'($urandom_range(1)));
+    end
+    derived_frames(path, template_doubled, complement_doubled, template_frames, complement_frames);
+  endfunction
+
+  // A random choice of count of the positions, drawn without repeats
+  function automatic void random_choice(int positions, int count, output bit chosen[$]);
+    int order[$];
+    int pick;
+    int swap;
+    chosen.delete();
+    for (int k = 0; k < positions; k++) begin
+      order.push_back(k);
+      chosen.push_back(1'b0);
+    end
+    for (int k = 0; k < count; k++) begin
+      pick = k + int'($urandom_range(positions - 1 - k));
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+      chosen[order[k]] = 1'b1;
+    end
+  endfunction
+
+  // Given strand lengths, neither more than twice the other: the number of
+  // positions is drawn between the two bounds that this allows.
+  function automatic void derived_read_sized(int template_length, int complement_length,
+                                             output frame_t template_frames[$],
+                                             output frame_t complement_frames[$]);
+    base_t path[$];
+    bit    template_doubled[$];
+    bit    complement_doubled[$];
+    int    longer;
+    int    shorter;
+    int    positions;
+    longer = (template_length > complement_length) ? template_length : complement_length;
+    shorter = (template_length > complement_length) ? complement_length : template_length;
+    positions = (longer + 1) / 2;
+    if (shorter > positions) positions += int'($urandom_range(shorter - positions));
+    random_bases(positions + 1, path);
+    random_choice(positions, template_length - positions, template_doubled);
+    random_choice(positions, complement_length - positions, complement_doubled);
+    derived_frames(path, template_doubled, complement_doubled, template_frames, complement_frames);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Seam reads
+  // --------------------------------------------------------------------------
+
+  // Both strands favour state AC up to frame switch_frame - 1 and CG from
+  // there on, so the best path takes one joint shift across the switch. The
+  // complement frame before the switch scores near_tie for CG, which makes a
+  // second path nearly as good. Lead extra template frames at the start make
+  // the path take as many template stays, which moves its joint steps to
+  // diagonals of the other parity: with no lead the shift goes from diagonal
+  // 2 * switch_frame - 2 to 2 * switch_frame, with one from 2 * switch_frame - 1
+  // to 2 * switch_frame + 1.
+  function automatic frame_t seam_frame(int index, int switch_frame, int near_tie, bit complement);
+    frame_t frame;
+    int matching;
+    matching = (index < switch_frame) ? 4 * 0 + 1 : 4 * 1 + 2;
+    for (int s = 0; s < 16; s++) frame[8*s +: 8] = (s == matching) ? 8'sd0 : -8'sd20;
+    if (complement && index == switch_frame - 1) frame[8*(4*1 + 2) +: 8] = near_tie[7:0];
+    return frame;
+  endfunction
+
+  function automatic void seam_read(int frames, int switch_frame, int near_tie, int lead,
+                                    output frame_t template_frames[$],
+                                    output frame_t complement_frames[$]);
+    template_frames.delete();
+    complement_frames.delete();
+    for (int i = 0; i < frames + lead; i++)
+      template_frames.push_back(seam_frame(i - lead, switch_frame, near_tie, 1'b0));
+    for (int j = 0; j < frames; j++)
+      complement_frames.push_back(seam_frame(j, switch_frame, near_tie, 1'b1));
   endfunction
 
 endpackage
