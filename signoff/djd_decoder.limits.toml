@@ -86,3 +86,14 @@ macro_mw.fakeram_256x128 = 5.0
 [[goal]]
 figure = "bench_diagonal_cycles"
 max    = 4.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 118,253 um2 in use (tiles, SRAMs, own cells and taps) at 62% need a core
+# of 190,730 um2, which a 2:1 outline in whole rows gives as a 621.8 x
+# 313.2 um die. The bound leaves 1.7% for the growth of traceback.
+[[goal]]
+figure = "die_area_um2"
+max    = 198000

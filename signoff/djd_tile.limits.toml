@@ -32,3 +32,13 @@ uncertainty_ns = [0.008, 0.022]
 [routing]
 top_layer        = "M5"
 top_supply_layer = "M5"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 5,226 um2 of cells and taps at 68% need a core of 7,685 um2, which whole
+# rows on the traceback-group width give as a 76.0 x 103.7 um die.
+[[goal]]
+figure = "die_area_um2"
+max    = 7900
