@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=short",
+      "+test=short,origin",
       "+test=long",
       "+test=stall",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=commit",
       "+test=wrap",
-      "+test=review",
-      "+test=origin"
+      "+test=review,seam",
+      "+test=sequence"
     ]
   },
   "spec": "doc/plan.rst",

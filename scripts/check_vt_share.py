@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
 VT = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 FLAVORS = ("L", "R", "SL")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TARGET = re.compile(r"^\s*set\s+utilization_target\s+([0-9.]+)\s*$", re.MULTILINE)
 
 
 def read_lefs(paths):
@@ -52,8 +55,11 @@ def read_def(path, masters):
             x, y = int(words[3]), int(words[4])
             count_x, count_y = int(words[7]), int(words[9])
             step_x, step_y = int(words[11]), int(words[12])
-            width, height = (round(value * units)
-                             for value in masters.get(words[2], {}).get("size_um", (0, 0)))
+            size = masters.get(words[2], {}).get("size_um")
+            if size is None:
+                level["unknown"].add(f"site {words[2]}")
+                size = (0, 0)
+            width, height = (round(value * units) for value in size)
             rows.append((x, y, x + max(count_x - 1, 0) * step_x + width,
                          y + max(count_y - 1, 0) * step_y + height))
         elif words[0] == "COMPONENTS":
@@ -91,13 +97,17 @@ def read_def(path, masters):
     return level
 
 
+# A site is defined by a SITE statement of its own. A macro's "SITE name ;"
+# line only refers to one, and the macro's SIZE must not be taken for it.
 def read_sites(paths, masters):
     for path in paths:
         name = None
         for line in open(path):
             words = line.split()
-            if len(words) >= 2 and words[0] == "SITE":
+            if len(words) == 2 and words[0] == "SITE":
                 name = words[1]
+            elif words[:1] in (["MACRO"], ["SITE"]):
+                name = None
             elif name and words and words[0] == "SIZE":
                 masters.setdefault(name, {"class": "SITE", "area": 0.0})
                 masters[name]["size_um"] = (float(words[1]), float(words[3]))
@@ -114,6 +124,16 @@ def core_area(level):
             * (max(box[3] for box in boxes) - min(box[1] for box in boxes))) / units ** 2
 
 
+# The level's utilization target, which the floorplan check reads too
+def utilization_target(level):
+    path = os.path.join(ROOT, "flow", level, "targets.tcl")
+    try:
+        found = TARGET.search(open(path).read())
+    except OSError:
+        return None
+    return float(found.group(1)) if found else None
+
+
 def share(counts):
     total = sum(counts.values())
     return 100.0 * counts["SL"] / total if total else 0.0
@@ -126,6 +146,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tiles", type=int, default=12)
     parser.add_argument("--limit", type=float, default=32.0)
+    parser.add_argument("--band", type=float, default=0.5)
     options = parser.parse_args()
 
     masters = read_lefs(options.lef)
@@ -164,16 +185,26 @@ def main():
                                 f"limit {options.limit:.0f}%")
 
     # Utilization
+    # The routed figure must lie within half a point of the target. The
+    # floorplan check allows a wider band, since it also judges placement.
     print()
-    print(f"{'level':<22}{'core um2':>12}{'used um2':>12}{'util %':>9}  counted")
+    print(f"{'level':<22}{'core um2':>12}{'used um2':>12}{'util %':>9}{'target %':>10}  counted")
     for name, level in levels.items():
         core = core_area(level)
         used = level["cell_area"] + level["macro_area"]
         counted = "cells and taps" if level["macros"] == 0 else "cells, taps, tiles and SRAMs"
+        target = utilization_target(name)
         if core <= 0:
             failures.append(f"{name}: no rows, so no core area")
             continue
-        print(f"{name:<22}{core:>12.0f}{used:>12.0f}{100 * used / core:>9.1f}  {counted}")
+        if target is None:
+            failures.append(f"{name}: no utilization_target in flow/{name}/targets.tcl")
+            continue
+        utilization = 100 * used / core
+        print(f"{name:<22}{core:>12.0f}{used:>12.0f}{utilization:>9.1f}{target:>10.1f}  {counted}")
+        if abs(utilization - target) > options.band:
+            failures.append(f"{name}: utilization {utilization:.2f}%, more than "
+                            f"{options.band} points from the target {target:.1f}%")
 
     for failure in failures:
         print("error:", failure)

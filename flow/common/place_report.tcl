@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_6_place_repair_timing.odb 3_place.sdc
+load_design 3_place.odb 3_place.sdc
 
 set out $::env(PLACE_OUT)
 file mkdir $out

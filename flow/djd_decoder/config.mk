@@ -77,24 +77,28 @@ FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* \
 
 # The core follows from the used area at 62% utilization, counted with the
 # tile and SRAM footprints. Twelve tiles of 76.032 x 102.6 um take
-# 93,611 um2, the SRAMs 18,258 um2, and the top's logic 4,860 um2 once
-# placed with scan flops and repaired (3,170 um2 from synthesis), which is
-# 116,730 um2 and 62.3% of the core below. The core's width is the west
-# column (98.9 um, two frame buffer pairs of 43.7 um and a 10.26 um
-# channel), a tile channel, six tiles with five channels and the east
-# channel, 615.6 um or 11,400 sites. Its height is 1,128 rows (304.56 um),
-# which leaves 57.4 um beside the two tile rows and the 42 um traceback
-# macros for the strip above the macros and the central channel. The die
-# adds 2.16 um on each side, whole sites and rows, and is 2.01 times as
-# wide as it is high.
-export DIE_AREA  = 0 0 619.92 308.88
-export CORE_AREA = 2.16 2.16 617.76 306.72
+# 93,611 um2, the SRAMs 18,258 um2, and the top's own cells and taps
+# 6,441 um2 after routing with the segment traceback (the outline
+# figures), which is 118,310 um2 and needs 190,823 um2 of core. The core's
+# width is the west column (98.9 um, two frame buffer pairs of 43.7 um and
+# a 10.26 um channel), a tile channel, six tiles with five channels and the
+# east channel, 615.6 um or 11,400 sites. Its height is 1,148 rows
+# (309.96 um), 190,811 um2, which leaves 62.8 um beside the two tile rows
+# and the 42 um traceback macros. The central channel keeps 28.62 um and
+# the strip above the macros, where the trace units stand, takes the rest.
+# The die adds 2.16 um on each side, whole sites and rows, and is 1.97
+# times as wide as it is high. The floorplan, macro, pin and grid scripts
+# place everything from the core box and the placed tiles, and the feed
+# point generator reads the die from here.
+export DIE_AREA  = 0 0 619.92 314.28
+export CORE_AREA = 2.16 2.16 617.76 312.12
 
 # Tiles stand 8.64 um apart (160 sites), under the 10 um limit. The logic
 # channel that a facing SRAM pair's pins share is 10.26 um wide, for the
 # write registers and about five hold buffers on every SRAM input.
 export TILE_CHANNEL      = 8.64
 export MACRO_CHANNEL     = 10.26
+export CENTRAL_CHANNEL   = 28.62
 
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/dont_use.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
@@ -110,7 +114,10 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# The repaired placement is the one that the clock tree starts from.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/common/place_result.tcl
 
 # Density counts only the free rows, since the tiles and SRAMs are blocked.
 export PLACE_DENSITY          = 0.55
@@ -163,9 +170,10 @@ FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(SDC_FILE) constraints/djd_decoder/int
                    $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/tapcell.tcl \
                    $(TOP_FLOW)/pdn.tcl $(TILE_LEF)
 PLACE_INPUTS     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/dont_use.tcl \
-                   $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl
+                   $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl \
+                   flow/common/place_result.tcl
 ROUTE_INPUTS     = $(TOP_FLOW)/cts_settings.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/port_buffers.tcl \
-                   $(TOP_FLOW)/final_report.tcl
+                   $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/eco_hold_vt.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -1,6 +1,8 @@
 # ============================================================================
-# final_report.tcl      Mesh layer resistance for the drop analysis
+# final_report.tcl      Final hold buffer swap and mesh layer resistance
 # ============================================================================
+
+source [file join [file dirname [info script]] eco_hold_vt.tcl]
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of a mesh on them. The values are the extraction rules' own.

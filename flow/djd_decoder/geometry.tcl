@@ -75,10 +75,10 @@ set tiles_lx    [expr {floor(($tiles_lx - $core_lx) / $site_w) * $site_w + $core
 set west_ux     [expr {$tiles_lx - $tile_channel}]
 set west_w      [expr {$west_ux - $core_lx}]
 
-# The height left over by the two tile rows and the traceback macros is
-# shared equally by the strip above the macros and the central channel.
+# The height left over by the two tile rows and the traceback macros goes to
+# the central channel, at its set height, and to the strip above the macros.
 set free_h      [expr {$core_uy - $core_ly - 2 * $tile_h - $tb_h}]
-set strip_band  [expr {floor($free_h / 2.0 / $row_h) * $row_h}]
+set strip_band  [expr {floor(($free_h - $::env(CENTRAL_CHANNEL)) / $row_h) * $row_h}]
 set south_row_y [expr {$core_ly + $tb_h + $strip_band}]
 set south_row_y [expr {ceil(($south_row_y - $core_ly) / $row_h) * $row_h + $core_ly}]
 set north_row_y [expr {$core_uy - $tile_h}]

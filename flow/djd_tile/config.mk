@@ -76,11 +76,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # ----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(TILE_FLOW)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/dont_use.tcl
-export PLACE_DENSITY_LB_ADDON           = 0.10
-export TNS_END_PERCENT                  = 100
-export SKIP_REPORT_METRICS              = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(TILE_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON            = 0.10
+export TNS_END_PERCENT                   = 100
+export SKIP_REPORT_METRICS               = 1
+
+# The repaired placement is the one that the clock tree starts from.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TILE_FLOW)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/common/place_result.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -109,5 +112,5 @@ export SETUP_SLACK_MARGIN     = 30
 # A stage is run again when the contents of its inputs change.
 FLOORPLAN_INPUTS = $(TILE_FLOW)/config.mk $(SDC_FILE) $(TILE_FLOW)/dont_use.tcl \
                    $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/taps.tcl $(TILE_FLOW)/pdn.tcl
-PLACE_INPUTS     = $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/scan_stitch.tcl
+PLACE_INPUTS     = $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/scan_stitch.tcl flow/common/place_result.tcl
 ROUTE_INPUTS     = $(TILE_FLOW)/cts_settings.tcl $(TILE_FLOW)/cts_repair.tcl
