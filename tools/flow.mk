@@ -134,9 +134,15 @@ LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorp
 level-floorplan: $(LAYOUT_INPUTS)
 	$(ORFS) floorplan
 
+# The level's POST_REPAIR_TIMING_POST_PLACE_TCL writes the repaired
+# database as 3_place.odb, which the clock tree reads. A placement result
+# that differs from it stops the build, so that what is reported placed is
+# what goes on.
 level-place: $(LAYOUT_INPUTS) $(STAMPS)/place
 	$(ORFS) place_repair_timing
-	@if [ ! -f $(PLACED) ] || [ $(RESULTS)/3_6_place_repair_timing.odb -nt $(PLACED) ]; then \
+	@cmp -s $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb || \
+	  { echo "$(LEVEL): 3_place.odb is not the repaired placement"; exit 1; }
+	@if [ ! -f $(PLACED) ] || [ $(RESULTS)/3_place.odb -nt $(PLACED) ]; then \
 	  PLACE_OUT=$(OUT)/place $(ORFS) run RUN_SCRIPT=flow/common/place_report.tcl \
 	    RUN_LOG_NAME_STEM=3_7_place_report > /dev/null; \
 	fi
