@@ -134,10 +134,17 @@ clock-report-selftest:
 check-bumps:
 	python3 scripts/bump_sources.py --check signoff/djd_decoder.toml
 
-.PHONY: check-model
+.PHONY: check-model check-model-sequence
+# The sequence-derived workload runs 200 reads here and all 2,000 in
+# check-model-sequence, which sign-off runs.
 check-model:
 	bash model/run_check.sh ties
 	bash model/run_check.sh inband
+	bash model/run_check.sh seam
+	bash model/run_check.sh sequence 2 +sequence_reads=200
+
+check-model-sequence:
+	bash model/run_check.sh sequence 1
 
 .PHONY: bench
 bench:
@@ -156,8 +163,10 @@ check-selftest:
 	  FANOUT_TOP=djd_tile FANOUT_PATTERNS=flow/djd_tile/fanout.patterns FANOUT_LIMIT=3 \
 	  sta -exit scripts/check_fanout.tcl > $(BUILD)/checks/fanout_selftest.log 2>&1
 	scripts/check_floorplan_selftest.sh
-	$(MAKE) clock-report-selftest flat-timing-selftest
+	$(MAKE) clock-report-selftest flat-timing-selftest vt-share-selftest
 	! python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad.toml
+	! bash model/run_check.sh sequence 1 +sequence_reads=20 +true_margin=0
+	$(MAKE) handoff-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -178,7 +187,7 @@ ci:
 	$(MAKE) route-djd_decoder
 	$(MAKE) check-flow-djd_decoder
 	$(MAKE) early-djd_tile early-djd_decoder
-	$(MAKE) equiv-routed-djd_tile equiv-djd_decoder
+	$(MAKE) equiv-routed-djd_tile equiv-routed-djd_decoder
 	$(MAKE) check-floorplan-djd_tile check-floorplan-djd_decoder
 	$(MAKE) check-fanout-djd_tile check-fanout-djd_decoder
 	$(MAKE) check-fanout-routed-djd_tile check-fanout-routed-djd_decoder
@@ -189,19 +198,40 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# A whole run of one level, in its own folder.
+# A whole run of one level, in its own folder, with its figures written to
+# runs/signoff.csv.
+SIGNOFF_ARGS ?= -j 4 --record
+
 .PHONY: signoff-djd_tile signoff-djd_decoder signoff
 signoff-djd_tile: route-djd_tile views-djd_tile
-	signoff run signoff/djd_tile.toml -j 4 --out $(BUILD)/signoff/djd_tile
+	signoff run signoff/djd_tile.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/djd_tile
 
 signoff-djd_decoder: route-djd_decoder
-	signoff run signoff/djd_decoder.toml -j 4 --out $(BUILD)/signoff/djd_decoder
+	signoff run signoff/djd_decoder.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/djd_decoder
 
-# Every level from RTL to GDS, the tile first, then the project's checks.
-signoff: signoff-djd_tile signoff-djd_decoder
-	$(MAKE) check-model check-flow-djd_tile check-flow-djd_decoder
-	$(MAKE) check-floorplan-djd_tile check-floorplan-djd_decoder
-	$(MAKE) check-fanout-djd_tile check-fanout-djd_decoder check-flat
+# Every level from RTL to GDS, then each level's whole run and every project
+# check. The tile's run comes first, because the top's drop check reads it
+# on the same GDS. Each step runs even where one before it failed, and the
+# target fails when any step did.
+SIGNOFF_STEPS = signoff-djd_tile signoff-djd_decoder check-model check-model-sequence check-bumps \
+                check-flow-djd_tile check-flow-djd_decoder \
+                check-floorplan-djd_tile check-floorplan-djd_decoder \
+                check-fanout-djd_tile check-fanout-djd_decoder \
+                check-fanout-routed-djd_tile check-fanout-routed-djd_decoder \
+                $(addprefix check-flat-,$(FLAT_RUNS)) check-scan-djd_tile check-scan-djd_decoder \
+                check-fourstate check-vt equiv-routed-djd_tile equiv-routed-djd_decoder \
+                clock-report
+
+signoff:
+	$(MAKE) route-djd_tile views-djd_tile
+	$(MAKE) route-djd_decoder
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # ----------------------------------------------------------------------------
 # Scan shift, four-state and threshold checks
@@ -211,6 +241,7 @@ signoff: signoff-djd_tile signoff-djd_decoder
 # tile. The four-state run takes the top's RTL with its inputs idle.
 
 include tools/sim.mk
+include tools/mutant_equiv.mk
 
 .PHONY: check-scan-djd_tile check-scan-djd_decoder
 check-scan-djd_tile check-scan-djd_decoder: check-scan-%:
@@ -221,10 +252,24 @@ check-scan-djd_tile check-scan-djd_decoder: check-scan-%:
 check-fourstate: fourstate-sim
 
 .PHONY: check-vt
+VT_INPUTS = --top $(TOP_FINAL)/6_final.def --lef $(KIT_LEFS) $(RAM_LEFS) $(TILE_VIEW)/djd_tile.lef
 check-vt:
-	python3 scripts/check_vt_share.py --tile $(TILE_FINAL)/6_final.def \
-	  --top $(TOP_FINAL)/6_final.def \
-	  --lef $(KIT_LEFS) $(RAM_LEFS) $(TILE_VIEW)/djd_tile.lef
+	python3 scripts/check_vt_share.py --tile $(TILE_FINAL)/6_final.def $(VT_INPUTS)
+
+.PHONY: vt-share-selftest
+# The utilization check fails on the routed tile with its top 40 rows cut
+# away, which puts it near 76%. Both runs take a band of two points, which
+# the routed levels meet, so that only the cut rows fail.
+vt-share-selftest:
+	mkdir -p $(BUILD)/checks
+	awk '$$1 == "ROW" && substr($$2, 5) + 0 >= 336 { next } { print }' \
+	  $(TILE_FINAL)/6_final.def > $(BUILD)/checks/tile_rows_cut.def
+	! cmp -s $(TILE_FINAL)/6_final.def $(BUILD)/checks/tile_rows_cut.def
+	python3 scripts/check_vt_share.py --band 2 --tile $(TILE_FINAL)/6_final.def $(VT_INPUTS) \
+	  > $(BUILD)/checks/vt_selftest_routed.log 2>&1
+	! python3 scripts/check_vt_share.py --band 2 --tile $(BUILD)/checks/tile_rows_cut.def $(VT_INPUTS) \
+	  > $(BUILD)/checks/vt_selftest.log 2>&1
+	grep 'error: djd_tile: utilization' $(BUILD)/checks/vt_selftest.log
 
 .PHONY: outline
 # The outline figures of both levels, derived from the routed layouts.
@@ -236,3 +281,12 @@ outline:
 .PHONY: check-netlist-selftest
 check-netlist-selftest:
 	scripts/check_netlist_selftest.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff,
+# each SDC read back into a fresh timer and the views checked against each
+# other. The rules are in tools/handoff.mk.
+include tools/handoff.mk
