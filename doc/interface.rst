@@ -223,8 +223,8 @@ die edge, relative to the named clock.
      - func
    * - ``scan_in``, ``scan_out``
      - both
-     - 0 to 4.0 ns
-     - 0 to 4.0 ns
+     - 0 to 3.0 ns
+     - 0 to 3.0 ns
      - shift, 10 ns
    * - ``rst_n``
      - none
@@ -276,9 +276,9 @@ accepted is ever lost except by a core reset.
 For each read, in the order in which the reads arrived, the base stream
 carries the bases of the decoded sequence in forward order, packed 16 to a
 beat, and then one score beat. The beat formats are given in the
-Horologium-DJD specification, section 9.4. A read of n bases takes
+Horologium-DJD specification, section 9.6. A read of n bases takes
 ceil(n / 16) data beats and the score beat. If the end cell has no valid
-state, the read's last window emits no bases and the score field is not
+state, the read's final trace emits no bases and the score field is not
 specified.
 
 ``tvalid`` never waits for ``tready``. Once ``tvalid`` is high, ``tdata``,
@@ -288,9 +288,11 @@ so beats are at least two cycles apart. When ``tready`` stays low, traceback
 waits and then the array holds, and no base is lost.
 
 The base count in the score beat counts the bases sent for the read, modulo
-2^16. Each 64-diagonal window is traced on its own, so a read of more than
-one window can differ from the best path of the whole read, with a base
-duplicated or lost at a seam (Horologium-DJD specification, section 9.3).
+2^16. A read is traced in segments of 32 diagonals, each from the band best
+28 diagonals after its end. Where the traces of two neighbouring segments
+have not merged by then, the output joins two paths at the segment edge, and
+a base can be duplicated or lost there (Horologium-DJD specification,
+section 9.5). Otherwise the bases equal a trace of the whole read.
 
 ========================================================================
 5  Register bus
@@ -545,10 +547,11 @@ outcome, are given in the following table.
    * - Any register
      - Access during a core reset
      - Served normally, with CORE_RESET reading 1.
-   * - Traceback bank
-     - Trace of one window and the writes of the window two later
-     - The array holds the slot that starts the later window until the
-       trace ends. No decision is lost.
+   * - Traceback store
+     - A trace that still needs diagonal m - 128 and the run slot of
+       diagonal m
+     - The array holds the slot of diagonal m until the trace ends. No
+       decision or shift is lost.
    * - Base output
      - Traceback bases and a stalled ``base_axis_tready``
      - Traceback waits. No base is lost.
