@@ -12,14 +12,20 @@ Horologium-DJD integration notes
 
 Horologium-DJD is delivered as one hard macro, ``djd_decoder``, for ASAP7. It
 is placed four times on the chip beside the basecaller, which abuts its south
-edge. The outline is about 2:1 with the long side south, and its exact size is
-given by the block LEF. The block routes signals on M1 to M7 and carries its
-supply mesh on M8 and M9. It uses all layers up to M9, so the chip routes
-no signal over it.
+edge. The outline is 619.92 x 314.28 um (194,828 um2), 1.97 times as wide as
+it is high, with the long side south. The block is placed in R0, so
+that its south pins face the basecaller's and its register bus faces west. The block routes signals on M1 to M7 and
+carries its supply mesh on M8 and M9. It uses all layers up to M9, so the
+chip routes no signal over it.
 
-The ports, their timing and protocols are given in the Horologium-DJD
-interface specification. The design and its floorplan are given in the
-Horologium-DJD specification.
+The basecaller abuts the south edge with no channel. Its pins must meet the
+block's south pins in the order of section 2.1, at the positions that the
+block LEF gives, on M5.
+
+The ports, their timing and protocols, the register map and the order of
+requests that meet on one address are given in the Horologium-DJD interface
+specification. The design and its floorplan are given in the Horologium-DJD
+specification.
 
 ========================================================================
 2  Pins
@@ -119,6 +125,14 @@ Each bump covers three M9 straps of its net, its own and those 5.4 um east
 and west. For the IR-drop analysis it is taken as five feed points on each of
 them, at its centre row and 3.2 um and 6.4 um north and south of it.
 
+The block LEF gives the supply pins exactly where the bumps cover the
+straps. Each bump gives its net three M9 pin rectangles, 1.6 um wide (the
+strap) and 16 um tall (the bump), centred on the bump's row and on its own
+strap and the straps 5.4 um east and west, which is 294 rectangles for each
+net. The chip must connect its bumps to these rectangles. A connection
+elsewhere on the mesh is not covered by the IR-drop analysis, and the rest of
+M9 is an obstruction in the LEF.
+
 Static IR drop within the block is at most 3% of the supply on each rail,
 counted from the feed points. It is shared as 2.0% in the top and 1.0% in the
 tiles. The chip's grid must deliver the supply to the feed points, and its
@@ -128,6 +142,44 @@ The macros are counted at 3 mW for each 256x64 macro and 5 mW for each
 256x128 macro, 74 mW in all, as the IR-drop target states. They are not
 measured, because the SRAM model is typical-only. The tiles' power is taken
 from the tiles' own sign-off runs.
+
+The block's power and the drops measured by sign-off in run release-2 are
+given in the following table. Power is at sign-off's typical corner, with
+the switching activity of the testbench's sustained workload run (reads
+back to back at one diagonal in 4 cycles). The current is the power over
+the nominal 0.7 V. The SRAM power comes from the kit's typical-only SRAM
+models at that activity and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Power (mW)
+     - Current (mA)
+   * - One tile
+     - 20.4
+     - 29.2
+   * - Twelve tiles
+     - 245.1
+     - 350.1
+   * - The top's own cells
+     - 21.6
+     - 30.8
+   * - SRAM macros (estimate)
+     - 83.6
+     - 119.4
+   * - Block
+     - 424.3
+     - 606.1
+
+The same current flows in VDD and in VSS. The drop analysis counts the
+SRAMs at the target's 74 mW, not at the 83.6 mW above. The measured static
+drop is 0.27% (VDD) and 0.23% (VSS) in a tile and 1.37% and 1.24% in the
+top, at most 1.64% together against the 3% that the block's limits take.
+The block's limits use the whole 3%, so the chip's own grid up to the bumps
+is not part of this budget, and the margin left inside the block is 1.36
+points.
 
 ========================================================================
 4  Clocks and resets
@@ -155,6 +207,18 @@ The clock and reset requirements are given in the following table.
        ``hclk`` cycle with ``hclk`` running.
    * - ``scan_en``, ``test_mode``
      - Both 0 in functional mode and both 1 in shift mode.
+
+The clock arrives at the registers through the block's own trees. At the
+slow corner the clock report of run release-2 gives an arrival of 502.0 to
+542.9 ps at the tiles' flops, 517.8 to 528.0 ps at the SRAMs and 510.4 to
+534.6 ps at the registers behind the ``clk`` input ports, against 271.3 to
+284.0 ps at the tiles' clock pins. At the fast corner it gives 298.1 to
+333.0 ps at the tiles' flops, 308.4 to 321.0 ps at the SRAMs and 303.2 to
+325.0 ps at the input port registers. The ``hclk`` registers see 119.0 to
+128.9 ps at the slow corner and 69.3 to 75.6 ps at the fast one. The full
+table is kept in the run records. The port budgets already hold these
+arrivals, so the chip needs no allowance for them beyond the constraints of
+the views.
 
 Either reset can be applied alone. What each does is given in the
 Horologium-DJD interface specification, section 7. The emission sources and
@@ -184,52 +248,255 @@ as in the following table.
      - One chain of the top's ``hclk`` domain
 
 Chains are stitched by location within each level, so the order of flops in
-a chain follows the layout. The chain lengths are set by scan insertion and
-are reported with the hand-off. The reset synchronizer flops are not on a
-chain.
+a chain follows the layout. Each tile chain holds 1,930 or 1,931 flops, the
+top's ``clk`` chains 1,701 or 1,702 and its ``hclk`` chain 951, as the
+floorplan check of the placed layouts counts them, so a full load of every
+chain takes 1,931 shift cycles of 10 ns. The reset synchronizer flops are
+not on a chain.
 
 ========================================================================
-6  Tile abstracts and hand-off views
+6  Hand-off views
 ========================================================================
 
-The tile is hardened once and placed twelve times. Its abstract is used by
-the top and stays in the hand-off, so that the top can be checked and
-rebuilt without the tile's database. The views of each level are listed in
-the following table.
+6.1  Views
+----------
+
+The tile is hardened once and placed twelve times. Its views are the ones
+that the top was built with, so that the top can be checked and rebuilt
+without the tile's database. Every view is built from the final
+databases by ``make handoff`` into ``build/handoff``, one folder for each
+level, and is never committed. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 30 10 60
 
-   * - View
+   * - File
      - Level
      - Contents
-   * - LEF
-     - tile, top
-     - Outline, pins, supply pins (M5 for the tile, M9 for the top) and
-       obstructions
-   * - Liberty, SS
-     - tile, top
-     - Timing model at 0.63 V, 100 C, from the routed layout and extracted
-       parasitics
-   * - Liberty, FF
-     - tile, top
-     - Timing model at 0.77 V, 0 C, as above
-   * - GDS
-     - tile, top
-     - Layout, the top's merged with the tile's. The kit has no SRAM layout,
-       so the SRAM macros are instances without layout.
-   * - Netlist
-     - tile, top
-     - Routed netlist with scan stitched
-   * - SPEF
-     - tile, top
-     - Extracted parasitics at each corner
-   * - SDC
+   * - ``djd_decoder.gds``
      - top
-     - Constraints for the functional and shift modes
+     - Layout, merged with the tile's. The kit has no SRAM layout, so the SRAM
+       macros are instances without layout.
+   * - ``djd_decoder.lef``, ``djd_tile.lef``
+     - both
+     - Outline, signal pins as placed, supply pins (M9 at the feed points for
+       the top, M5 straps for the tile) and obstructions over the whole die
+       on every layer in use (M1 to M9 for the top, M1 to M5 for the tile)
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - both
+     - Timing model at each corner, from the routed layout and extracted
+       parasitics
+   * - ``LEVEL.v``
+     - both
+     - Routed netlist with scan stitched
+   * - ``LEVEL.spef``
+     - both
+     - Extracted parasitics
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - both
+     - Constraints of the functional (``func``) and shift (``shift``) modes
+       at each corner
+   * - ``MANIFEST``
+     -
+     - Each file with its checksum and the database it comes from, the
+       commit and the name of the run
 
-The Makefile builds all views from a clean checkout. The SRAM timing inside
-the views rests on the typical-only SRAM model and is an estimate. The run
-records list what each run checked, and the README states whether the block
-is signed off.
+6.2  Corners
+------------
+
+The views are given at the two corners of the following table. The kit has
+one set of extraction rules, so one SPEF of each level serves both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Corner
+     - Conditions
+     - Use
+   * - ``slow``
+     - SS, 0.63 V, 100 C
+     - The specification's corner, setup and hold
+   * - ``fast``
+     - FF, 0.77 V, 0 C
+     - Hold and setup
+
+The SRAM models are typical only and serve both corners, with 10% of derate
+on their own delays. Timing through the SRAMs in every view is therefore an
+estimate.
+
+6.3  Constraints
+----------------
+
+Each SDC holds the constraints that sign-off reads for its mode, written out
+as plain commands by the timer, so that it sources no other file and needs
+nothing but the views and the kit's libraries. Times are in ps and loads in
+fF. In the source constraints the port budgets count from the mean clock
+arrival at the registers. In the hand-off files each port delay counts from
+the clock edge at the port and holds that arrival as a number: the arrival
+at the register nearest the mean, late for ``-max`` and early for ``-min``.
+The arrival differs between the corners, so each mode has one file for each
+corner. A south input of the top, with its budget of 300 ps, therefore reads
+300 ps plus the core clock's arrival at that corner.
+
+Each file is read back into a fresh OpenSTA session with its level's
+netlist, SPEF and libraries (the tile's timing model for the tile instances
+of the top). The build fails where a command matches nothing or gives any
+other message, or where an endpoint is unconstrained.
+
+Note that OpenSTA passes no rising clock edge through the kit's clock gate
+while its test enable is held at 1. In the shift mode it leaves the
+registers behind the clock gates unclocked: 2,337 endpoints of the top and
+13,951 of the tile (run release-2). The readback therefore checks the shift-mode endpoints
+with ``scan_en`` free, and the shift-mode delays are computed with
+``scan_en`` free while the reference register is chosen. A timer that
+passes the edge needs no such step.
+
+6.4  Timing models
+------------------
+
+Each model is written in a session of its own, because with several
+corners loaded the fast model takes the slow corner's clock to output,
+which would hide hold misses at the chip. The top's models are written from
+the functional constraints of their corner without the driving cells, which
+the model would count into every arc through the clock port. The scan
+enable is held at 0 there, so the top's model holds no arc from
+``scan_en``, and shift mode is timed on the netlist. The tile's models are
+written with the scan controls free.
+
+The models' clock-to-output arcs hold no on-chip variation of their own, so
+the chip must derate them, as the hand-off constraints do with 5% late.
+
+6.5  Building and checks
+------------------------
+
+The views are built by ``make handoff HANDOFF_RUN=NAME``, where ``NAME`` is
+the run of the final databases as the run records name it. The target first
+brings both layouts up to date and stops if the tile's views are older than
+its routed database. It then checks the views against each other. The
+checks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Pins
+     - LEF pins, netlist ports and Liberty pins are the same set, with the
+       same directions, at each level and corner
+   * - Pin order
+     - The top's south and west edges hold their pins in the order of
+       section 2, on M5 and M4, and no pin stands elsewhere
+   * - Supply pins
+     - Every feed point of the IR-drop analysis lies in a pin of its net on
+       M9, and every pin holds one
+   * - Obstructions
+     - The top's LEF blocks M1 to M9 over the whole die
+   * - Port budgets
+     - At each corner, setup + D <= T - U at every south input and register
+       bus input, and 1.05 x clock to output + D <= T - U at every output,
+       with the port delay D, period T and setup uncertainty U of the
+       constraints. Inputs that the register bus does not read have no arc.
+
+The model's setup and clock-to-output arcs count from the clock edge at the
+port, as the port delays do, so the budget rule leaves 418.7 ps at ``clk``
+for an input's setup plus the mean clock arrival, and 378.7 ps for an
+output's clock to output less that arrival. The register bus leaves 978 ps
+on each side. ``make handoff-selftest``, which ``make check-selftest`` runs,
+sees the views check fail on the top's LEF with two south pins swapped, and
+the readback fail on constraints that lose an output's delays and name a
+port that does not exist.
+
+6.6  Figures
+------------
+
+The figures of the following table come from ``make handoff
+HANDOFF_RUN=release-2`` on the layouts of run release-2 (commit 859c8d9).
+The readback gives the worst slack of the hand-off constraints on the
+netlist and SPEF, and the margin is the least one of the port budget rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - slow
+     - fast
+     - Unit
+   * - Top, func mode, worst setup and hold
+     - 30.7, 26.1
+     - 199.7, 9.2
+     - ps
+   * - Top, shift mode, worst setup and hold (gated registers unclocked)
+     - 227.3, 26.1
+     - 428.3, 9.2
+     - ps
+   * - Tile, func mode, worst setup and hold
+     - 31.1, 20.4
+     - 100.0, 5.7
+     - ps
+   * - Tile, shift mode, worst setup and hold (gated registers unclocked)
+     - 9,349.1, 107.1
+     - 9,519.8, 51.9
+     - ps
+   * - Least margin, inputs at ``clk``
+     - 50.2 (``cpl_axis_tdata[64]``)
+     - 217.9 (``cpl_axis_tvalid``)
+     - ps
+   * - Least margin, inputs at ``hclk`` (``ahb_haddr[4]``)
+     - 185.0
+     - 576.5
+     - ps
+   * - Least margin, outputs at ``clk`` (``base_axis_tvalid``)
+     - 114.0
+     - 206.1
+     - ps
+   * - Least margin, outputs at ``hclk`` (``ahb_hrdata[8]``)
+     - 746.6
+     - 865.0
+     - ps
+
+In shift mode 2,337 endpoints of the top and 13,951 of the tile are left
+unclocked by the timer with ``scan_en`` held (section 6.3). On a trial
+build of commit dcf9d22 the models agreed with timing on the netlist to
+within about 20 ps at the ports at the slow corner, the model being the
+more optimistic at the ``clk`` inputs and the register bus outputs. That
+comparison was not repeated on run release-2.
+
+The run records list what each run checked, and the README states whether
+the block is signed off.
+
+========================================================================
+7  Known limits
+========================================================================
+
+The block has the following known limits, each with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - Figure and reason
+   * - Segment seams
+     - Traceback emits 32-diagonal segments, each traced from the band best
+       28 diagonals later. Where the traces of neighbouring segments have not
+       merged, a base can be duplicated or lost at the segment edge. On the
+       reference model's sequence-derived workload 2 of 2,000 reads differ
+       from whole-read traceback, and on random scores 7,624 of 14,561 reads
+       of 65 diagonals or more, since random scores need not merge within
+       any depth (the specification, section 9.5).
+   * - SRAM timing and power
+     - The kit's SRAM models are typical-only. Every timing figure through an
+       SRAM, the SRAMs' hold buffers and their 74 mW are estimates.
+   * - Hand-off models
+     - The timing models agree with timing on the netlist to within about
+       20 ps at the ports (section 6.6), and hold no arc from the scan
+       controls.
+   * - Sign-off of the design
+     - Both levels give SIGNOFF PASS, but the block is not signed off while
+       the sequence-derived seam figure above stays open; the README gives
+       the state.
+
