@@ -2,14 +2,18 @@
 .. checks.rst            Project checks on the routed levels
 .. ============================================================================
 
-####################################
-Project checks on runs tile-c, top-c
-####################################
+###############################
+Project checks on run release-2
+###############################
 
-The project's own checks ran on the routed tile of run tile-c and the routed
-top of run top-c (layout settings of commit 4979c4c, RTL of commit 2eb09e9).
-Each check is also run once on a bad input by ``make check-selftest`` and
-seen to fail there. The results are given in the following table.
+The project's own checks ran on the routed tile and top of run release-2, a
+clean checkout of commit 859c8d9 laid out by ``make signoff NUM_CORES=8``,
+which ran each of them after the two whole sign-off runs. The same checks
+gave the same figures on the equal layouts of run release-1 (commit
+3065da9), where each was run by hand. The hand-off check is run by ``make
+handoff``, outside ``make signoff``. Each check is also run once on a bad
+input by ``make check-selftest`` and seen to fail there. The results are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -18,17 +22,23 @@ seen to fail there. The results are given in the following table.
    * - Check (make target)
      - Result
      - Verdict
+   * - reference model (``check-model``)
+     - ties, end cell in band, seam reads equal, 200 sequence-derived reads equal
+     - pass
+   * - sequence-derived workload (``check-model-sequence``)
+     - 2 of 2,000 reads differ from whole-read traceback
+     - fail, listed in signoff/pending
    * - flat timing, func at SS (``check-flat-func-SS``)
-     - S1 37.4 ps, S4 37.1 ps, steering worst 46.3 ps; all 46 groups at or above their requirement
+     - S1 36.5 ps, S4 35.4 ps, band ends to steering 30.9 ps; all 46 groups at or above their requirement
      - pass
    * - flat timing, func at FF (``check-flat-func-FF``)
-     - worst hold between registers +2.9 ps
+     - worst hold between registers +5.7 ps
      - pass
    * - flat timing, shift at SS and FF (``check-flat-shift-SS``, ``-FF``)
-     - worst hold between registers +13.9 ps (SS) and +2.9 ps (FF); scan links into and out of every tile met
+     - worst hold between registers +21.7 ps (SS) and +5.7 ps (FF); scan links into and out of every tile met
      - pass
    * - clock report (``clock-report``)
-     - at SS: tile pins 233.6 to 256.9 ps, flops in the tiles 472.8 to 525.9 ps, SRAMs 434.0 to 494.7 ps; at FF 155.0 to 170.7, 293.4 to 329.5 and 270.9 to 300.4 ps
+     - at SS: tile pins 271.3 to 284.0 ps, flops in the tiles 502.0 to 542.9 ps, SRAMs 517.8 to 528.0 ps; at FF 163.7 to 178.9, 298.1 to 333.0 and 308.4 to 321.0 ps (runs/clock_tree.txt)
      - written
    * - scan shift, tile (``check-scan-djd_tile``)
      - 4 chains of 1,930 and 1,931 flops
@@ -40,13 +50,13 @@ seen to fail there. The results are given in the following table.
      - no control output unknown after reset
      - pass
    * - SLVT share and utilization (``check-vt``)
-     - tile 14.6%, top's own 14.9%, block 14.6%; tile 68.3%, top 63.0%
+     - tile 13.9%, top's own 11.0%, block 13.6%; tile 68.1% (68 wanted), top 62.1% (62 wanted)
      - pass
    * - 24-load rule, synthesized netlists (``check-fanout-*``)
-     - tile worst 19, top worst 8
+     - tile worst 19, top worst 6
      - pass
    * - 24-load rule, routed netlists (``check-fanout-routed-*``)
-     - tile worst 21, top worst 8
+     - tile worst 20, top worst 7
      - pass
    * - equivalence of the routed tile (``equiv-routed-djd_tile``)
      - equivalent to the RTL, scan enable held at 0
@@ -54,11 +64,17 @@ seen to fail there. The results are given in the following table.
    * - equivalence of the routed top (``equiv-routed-djd_decoder``)
      - equivalent to the RTL, 34 macros compared at their pins
      - pass
-   * - flow slack, router violations, unrouted nets (``check-flow-*``)
-     - tile +15.9 / +3.0 ps, top +45.8 / +8.7 ps; none and none at both levels
+   * - flow checks (``check-flow-*``)
+     - no router violation and no unrouted net at either level
+     - pass
+   * - floorplan and scan targets (``check-floorplan-*``)
+     - utilization, keep-outs, pin sides, stream order, tile rows, SRAM pairs, routing layers and chains at both levels
      - pass
    * - feed points against their generator (``check-bumps``)
      - match
+     - pass
+   * - hand-off views (``handoff``)
+     - eight SDC read back with no unconstrained endpoint and no unmatched command; views check pass
      - pass
 
 Flat timing reads both levels' routed netlists with the one extraction that
@@ -67,8 +83,3 @@ it leaves the scan enable free, because the timer passes no clock edge
 through a clock gate whose test enable is held at 1; scan and functional
 paths are then timed together at the shift clock. Port paths are left to
 sign-off, which times them against their budgets.
-
-The utilization of the top, 63.0%, is one point over the specification's
-62%: the top's own cells and taps take 6,309 um2 after routing, against
-4,860 um2 estimated for the outline. The outline derivation is in
-the Outline figures.

@@ -11,9 +11,9 @@ Surviving mutants of runs tile-c, top-c
 
 The tile's whole sign-off of run tile-c passed its mutant check with five
 survivors. Each was worked through against the specification. One is
-answered by a new test; the other four change only state that no port can
-show, and are recorded here with the reason. The design and the draw were
-left as they are.
+answered by a new test. Of the four that were recorded as equivalent on
+reasoning alone, one is now proved with the equivalence checker and three
+stay unproven (section 3). The design and the draw were left as they are.
 
 =========  ======================================  ============================================
 survivor   mutation                                outcome
@@ -24,28 +24,37 @@ survivor   mutation                                outcome
                                                    tied metrics of several bit patterns; the
                                                    mutant gives a base count of 3 against the
                                                    model's 2 in four of the five reads
-19         rtl/djd_metric_history.sv line 50,      equivalent: the stray valid bit reaches the
-           reset value 0001 in cell 1's valid      joint candidate only during the empty slot
-           history                                 that follows every core reset, or the first
-                                                   preload slot, when no cell is inside the
-                                                   lattice
-96         rtl/djd_metric_history.sv line 50,      equivalent: the history's clock gate is
-           the high history keeps no reset         open during reset, so it shifts in the
-                                                   neighbour's cleared valid bit and holds 0
-                                                   after five of the sixteen reset cycles
-102        rtl/djd_band_cell.sv line 108,          equivalent: it matters only where the own
-           complement-stay select stuck at 1 in    cell is invalid and the cell above valid;
-           cell 2                                  such a cell lies outside the lattice, whose
-                                                   metric and code are unspecified
-108        rtl/djd_tile_control.sv line 244, the   equivalent: the preload of every read
-           template frame gate loses its reset     shifts all 36 template registers before
-           term                                    diagonal 0, and no cell can be valid
-                                                   before it
+19         rtl/djd_metric_history.sv line 50,      unproven: the stray valid bit reaches the
+           reset value 0001 in cell 1's valid      joint candidates of cells 0 to 2 three loop
+           history                                 edges after a core reset, when no cell is
+                                                   inside the lattice, so no valid bit changes;
+                                                   it does change their codes and metrics (the
+                                                   tile alone differs at dec_code[24] in frame
+                                                   46), and such metrics are never cleared
+                                                   (section 3.3)
+96         rtl/djd_metric_history.sv line 50,      proved: ``make mutant-equiv-tile96`` shows
+           the high history keeps no reset         u_hi_history equivalent with its real clock
+                                                   gate, reset and valid input (section 3.2)
+102        rtl/djd_band_cell.sv line 108,          unproven: with sh = 0, the own cell invalid
+           complement-stay select stuck at 1 in    and the cell above valid, the complement
+           cell 2                                  stay turns valid with the own cell's metric;
+                                                   that cell lies outside the lattice, so its
+                                                   valid bit is unchanged, but its code is, and
+                                                   it is written to the traceback banks (tile
+                                                   alone: dec_code[25] in frame 40, section
+                                                   3.3)
+108        rtl/djd_tile_control.sv line 244, the   unproven: the template frames and their
+           template frame gate loses its reset     valid bits keep their values through a core
+           term                                    reset (tile alone: lo_tpl_out[0] in frame
+                                                   33); no cell turns valid before the preload
+                                                   has replaced all 36 frames, but the stale
+                                                   frames change metrics of invalid cells
+                                                   (section 3.3)
 =========  ======================================  ============================================
 
-For each survivor the mutation was written by hand into a copy of the RTL
-outside the repository and switched on in one tile and in all twelve. The
-new test failed on survivor 15 (``BENCH FAIL: 4 errors in test wrap``,
+For each survivor the mutation was first written by hand into a copy of the
+RTL outside the repository and switched on in one tile and in all twelve.
+The new test failed on survivor 15 (``BENCH FAIL: 4 errors in test wrap``,
 "base count 3, model 2") and passes on the design. For the four others all
 bench runs passed with the mutation, and a trace of every cell's valid bit
 over eight runs matched the design's. Whether sign-off's next draw catches
@@ -55,9 +64,10 @@ survivor 15 has not been run yet.
 ======
 
 The top's first whole sign-off of run top-c passed its mutant check with six
-survivors. Two are answered by new checks; the other four change nothing
-that the specification lets a port show. The tests were run against the
-sign-off's own mutant netlist, one mutant at a time.
+survivors. Two are answered by new checks. Of the four that were recorded as
+equivalent, survivor 111 is now proved with the equivalence checker,
+survivor 100 is shown not to be equivalent, and survivors 28 and 101 stay
+unproven (section 3).
 
 =========  ======================================  ============================================
 survivor   mutation                                outcome
@@ -72,24 +82,219 @@ survivor   mutation                                outcome
            reset                                   core reset, and the reset test releases
                                                    rst_n at four points of the clock period;
                                                    the mutant gives tready at the third edge
-28         rtl/djd_sequencer.sv line 443, first    equivalent: first matters only on diagonals
-           leaf of tile 9 stuck at 0               0 and 1, where tile 9's cells lie outside
-                                                   the lattice and are invalid
-100        rtl/djd_table_commit.sv line 108,       equivalent within the specification: the
-           claim wait starts counted out           copy starts a few clk cycles earlier, while
-                                                   no read can start, and the commit's length
-                                                   is left free
-101        rtl/djd_steering.sv line 147, the       equivalent: every read's preload clears the
-           diagonal count keeps no reset           count before a run slot reads it
-111        rtl/djd_sequencer.sv line 320, the      equivalent: the stale tag lasts one cycle,
-           traceback's unit tag keeps no reset     while the traceback's loop clock is off
+28         rtl/djd_sequencer.sv line 443, first    unproven: tile 9's cells lie outside the
+           leaf of tile 9 stuck at 0               lattice on diagonals 0 and 1, so no valid
+                                                   bit changes; on diagonal 0 they lose the
+                                                   origin code 7 for code 0, which is written
+                                                   to the traceback banks, and their metrics
+                                                   change (section 3.3)
+100        rtl/djd_table_commit.sv line 108,       not equivalent: ``make mutant-equiv-top100``
+           claim wait starts counted out           differs at trn_wr_data_read[0] in frame 24;
+                                                   the copy starts 0, 1, 3 or 4 cycles earlier
+                                                   by loop phase, and no read can start in
+                                                   them; no test is written (section 3.3), and
+                                                   the survivor stays open
+101        rtl/djd_steering.sv line 147, the       unproven: the sequencer's side is proved
+           diagonal count keeps no reset           (``make mutant-equiv-run-order``), the
+                                                   steering's side ends without an answer
+                                                   (section 3.3), on the older RTL and again
+                                                   on commit 859c8d9
+111        rtl/djd_sequencer.sv line 320, the      proved: ``make mutant-equiv-top111`` shows
+           traceback's unit tag keeps no reset     the sequencer driving traceback equivalent
+                                                   (section 3.2), on the older RTL and again
+                                                   on the rewritten sequencer of commit
+                                                   859c8d9
 =========  ======================================  ============================================
 
 The check for survivor 16 holds the reset release to the fourth edge, which
 the interface specification (section 7, Resets) now states; it had said
 within four cycles. All bench runs pass on the design and on the four
-equivalent mutants; that agrees with the arguments above but is not a
-proof. The second whole run of top-c, with the tile's new test but before
-the two new checks, already caught survivor 0; survivors 16, 28, 100, 101
-and 111 remained in it. Whether the next draw catches survivor 16 has not
-been run.
+mutants first recorded as equivalent. The second whole run of top-c, with
+the tile's new test but before the two new checks, already caught survivor
+0; survivors 16, 28, 100, 101 and 111 remained in it. Whether the next draw
+catches survivor 16 has not been run.
+
+3  Equivalence runs
+===================
+
+3.1  Method
+-----------
+
+Each run compares the design's RTL with a copy that carries one mutant. The
+copies are written to ``build/mutants`` by ``scripts/mutant_copy.py``, from
+the place and change that sign-off's ``mutants.csv`` gives for the draw, and
+the script stops when an edit does not match the RTL exactly once. Both
+designs start from a reset of ``rst_n``, which stays free afterwards, so a
+later reset can come at any time and last any number of cycles. ``scan_en``
+is held at 0.
+
+The mutated unit stands in a context module of ``tests/mutants``. A context
+gives the unit the drivers that it has in the decoder, makes every other
+input free, and shows what the decoder reads of the unit. Every behaviour of
+the unit in the decoder is therefore one of the context's, and a proof in the
+context holds in the decoder. The history context also holds the tile reset
+low for at least 16 cycles, the minimum width of the specification, section
+10.3, which the registered copy of the synchronized reset keeps. Where a
+context restricts an input by the behaviour of another unit, a run of its own
+proves the restriction on that unit. The make targets are in
+``tools/mutant_equiv.mk``.
+
+3.2  Results
+------------
+
+The runs were made on the RTL of commit 859c8d9, with the rewritten
+sequencer and the segment traceback. The trace, steering and commit
+contexts were first brought to the ports of that RTL. The trace context now
+also joins the store hold, the two capture hold signals and the diagonal
+number that pass between the sequencer and traceback (``store_hold``,
+``request_blocked``, ``next_unit_busy`` and ``next_diagonal``). The commit
+and run-order contexts leave those three hold inputs of the sequencer free.
+The steering context's restriction still matches the sequencer. The held
+slot inputs now carry the 7-bit diagonal index in place of the bank bit, and
+the run-order run proves the restriction again on this RTL.
+
+The runs are listed in the following table, with the checker's own wall
+time. Frames count from the start of the reset. The checker's result lines
+are kept in ``tools/mutant_equiv.txt``.
+
+==========================  =============================================  =========================  =============
+target                      mutant and context                             verdict                    time
+==========================  =============================================  =========================  =============
+``mutant-equiv-tile96``     tile 96, u_hi_history with its clock gate, a   equivalent                 5 s
+                            tile reset of at least 16 cycles and the
+                            neighbour's cell valid register, which the
+                            same reset clears. The valid output is shown
+                            outside the reset, because the tile reads it
+                            only into cell 2's s1_joint_valid, which the
+                            reset clears.
+``mutant-equiv-top111``     top 111, the sequencer and traceback as the    equivalent                 15 s
+                            decoder connects them, with the store and
+                            capture holds and the diagonal number between
+                            them, on one reset, since their registered
+                            copies of the core reset load at the same
+                            edge
+``mutant-equiv-run-order``  the sequencer against itself with its four     equivalent                 2 s
+                            steering outputs held between phase 0 cycles
+                            and the run slot held until two advancing
+                            preload slots since the reset, every input
+                            free
+``mutant-equiv-top101``     top 101, the steering with the held inputs     no answer, no relation     419 s
+                            above                                          between the registers
+                                                                           found
+``mutant-equiv-top100``     top 100, the table commit beside the           differs at                 0.4 s
+                            sequencer, write address and data shown with   trn_wr_data_read[100],
+                            the enable                                     frame 24
+``mutant-equiv-selftest``   top 28 in the context of top 111, and tile 96  differ at tile_first[9],   10 s, 0.2 s
+                            with a one-cycle reset, which the decoder      frame 95, and at
+                            never gives                                    stay_valid_read, frame 42
+``mutant-tile-ports``       tiles 19, 96, 102 and 108, the tile alone      differ at dec_code[24],    2 to 3 s each
+                                                                           [28] and [25] and at
+                                                                           lo_tpl_out[0], frames 46,
+                                                                           46, 40 and 33
+``mutant-decoder-tile19``   tile 19 in all twelve tiles of the decoder,    differs at bank 0 macro 0  122 s
+                            the macros as boxes                            wd_in[30], frame 77
+==========================  =============================================  =========================  =============
+
+Every verdict is the same as on the RTL of commit dcf9d22, where these runs
+were first made. Survivor 111 stays equivalent on the rewritten sequencer.
+Survivor 101 again ends without an answer, after 419 s of its 900 s budget,
+so it stays unproven (section 3.3). Survivor 100 now differs first at
+trn_wr_data_read[100] instead of [0], in the same frame, and survivor 19 in
+the decoder at bit 30 of the same macro's data pins instead of bit 33. The
+tile's RTL is unchanged since commit dcf9d22.
+
+Wider contexts were tried first, on the RTL of commit dcf9d22 alone, and
+have not been repeated. The whole tile around survivor 96, with the same
+reset and neighbour register, stopped at its budget after 819 s, and the top
+with tiles and macros as boxes stopped after 672 s on survivor 111. On
+survivor 100 the same top differs at the tile 0 write enable in frame 136.
+The whole decoder with survivor 108 in all tiles, run as
+``mutant-decoder-tile19`` runs survivor 19, stopped at its budget after
+657 s with no relation between the registers found. The sequencer and
+steering together, without the held inputs, ended on survivor 101 without
+an answer. PDR runs of the open tools, on that pair and on the steering with
+the held inputs, were stopped after 20 and 15 minutes without an answer.
+
+3.3  What stays unproven
+------------------------
+
+Survivors 19, 102 and 108 of the tile and 28 of the top change no valid bit.
+What they change is the metrics of invalid cells and, for 19, 102 and 28,
+the decision codes of cells outside the lattice. The decision writer drives
+the codes onto the traceback macros' data pins in every cycle, and for 102
+and 28 it also writes them in run slots. At the ports these changes cannot
+show, for five reasons. From diagonal 1 on, a cell of the band that lies
+inside the lattice always has a valid candidate, because the band keeps
+j >= 17 at p = 0 and i >= 18 at p = 35. A valid result takes only valid
+candidates, since the comparison never lets an invalid input beat a valid
+one. Traceback starts from a valid band best and follows each valid cell's
+code to a valid predecessor. The score beat is the only port that carries a
+metric, and its score is that of the end cell, which is valid. The AHB
+registers show no metric.
+
+The checker cannot take these steps. Metrics of invalid cells have no reset
+and pass from cell to cell through further invalid cells, so once they
+differ the mutant's state does not rejoin the design's. A proof needs the
+relation that the two agree wherever a cell is valid, and the checker found
+no such conditional relation in any run here. It compares the macros at
+their pins in every cycle, so the codes on the data pins fail the decoder
+even where no write follows, as the run on survivor 19 shows. A proof would
+need an invariant over the validity of every cell, or the macros modelled
+as memory together with the trace. The bench runs pass on these four
+mutants, and sign-off's gate-level runs pass from random register contents,
+but neither is a proof.
+
+Survivor 101's stale count lasts until the next preload, for any number of
+cycles. The run-order proof shows that the sequencer gives the steering no
+run slot before that, and changes its slot inputs only in phase 0, but the
+steering behind those inputs still needs the relation that the counts agree
+after a preload, which the search did not find.
+
+Survivor 100 is not equivalent. The claim's two-cycle wait is redundant,
+since the idle flag is low in the cycle after any decision that starts a
+read, so the earlier copy never meets a read. It moves the tile writes, the
+acknowledge and ``table_loaded`` earlier by up to four cycles. No test is
+written for it, because neither specification gives the acknowledge or
+LOADED an earliest time at the ports. The interface bounds their lag only
+from above, so the earlier copy breaks no stated rule.
+
+4  Draws on the segment traceback
+=================================
+
+The top was drawn again after the traceback change, on commit 3065da9, by
+continuous integration's mutant check (the default draw) and by one run with
+``--seed 2`` (``signoff run signoff/djd_decoder.toml --only mutants --seed
+2``). Both passed. Every mutant of traceback, the decision writer and the
+store holds in either draw was caught, most by the ``short,origin`` and
+``review,seam`` runs. The survivors are given in the following table.
+
+=========  ======================================  ============================================
+survivor   mutation                                outcome
+=========  ======================================  ============================================
+29         rtl/djd_sequencer.sv line 433, first    unproven, as survivor 28 of section 2 (the
+(default)  leaf of tile 9 stuck at 0               same leaf)
+101        rtl/djd_tile_control.sv line 74, the    answered: the wrap run now sends reads
+(default)  tie term of the tile best stuck at 1    whose sixteen states tie everywhere, with
+           in tile 6                               a trace start in every tile; on the
+                                                   check's own mutant build it fails with
+                                                   "read 9: base 0 is 3, model 0 (got
+                                                   TAAAAAAA, model AA)" and the same for read
+                                                   10, the two reads that start in tile 6
+104        rtl/djd_table_commit.sv line 108,       not equivalent and not killed, as survivor
+(default)  claim wait constant bit inverted        100 of section 2
+106        rtl/djd_steering.sv line 147, the       unproven, as survivor 101 of section 2 (the
+(default)  diagonal count keeps no reset           same register)
+23         rtl/djd_sequencer.sv line 370, slot D   unproven: the extra injection of slot D has
+(seed 2)   injects a frame                         an index past the strand's end, so it is
+                                                   injected invalid without a buffer read, and
+                                                   the drain slots use no frame; not proved
+94         rtl/djd_feeder.sv line 132,             unproven: not yet worked through
+(seed 2)   inject_before_taken stuck at 0
+105        rtl/djd_metric_history.sv line 50, the  unproven, of the kind of survivor 19 of
+(seed 2)   valid history of tile 5, cell 2 keeps   section 1
+           no reset
+=========  ======================================  ============================================
+
+The default draw caught 29 of 30 mutants (one proved equivalent by the
+check itself) and 17 of 20 control mutants, and the draw of seed 2 caught
+29 of 30 and 18 of 20, against bars of 85% and 70%.

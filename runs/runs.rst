@@ -10,6 +10,13 @@ Each run that decided something has a record beside this table. Slacks are
 at the slow corner in ps, hold at the slow corner unless marked FF; area is
 standard cells in um2. DRC counts router violations.
 
+The commits named for runs flow-chain to release-2 (256e57f, a954d40,
+9d1f2b8, 3065da9 and 859c8d9) belong to an earlier history of this
+repository that was not kept; flow-chain ran on dcf9d22 with the flow's
+changes not yet committed. Their files were committed again as the commits
+that follow dcf9d22, and the figures that the README gives come from runs
+made on those commits.
+
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
 run            level    commit     stage        WNS      TNS      hold       ovfl    DRC    area and cells
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
@@ -24,4 +31,16 @@ tile-c         tile     2cb66f4    routed       +15.9    0        +3.0       0  
 tile-c         tile     582172e    sign-off     +33.6    0        +2.5 FF    \-      0      SIGNOFF PASS
 top-c          top      4979c4c    routed       +45.8    0        +8.7       0       0      45,222 cells
 top-c          top      4979c4c    sign-off     +42.8    0        +6.9 FF    0       0      SIGNOFF PASS (second run)
+flow-chain     tile     dcf9d22    routed       +19.3    0        +5.7 FF    122     0      5,184 (31,476 cells)
+flow-chain     tile     dcf9d22    timing       +31.8    0        +5.1 FF    \-      \-     sign-off timing checks pass
+flow-chain     top      dcf9d22    routed       +38.6    0        +8.7 FF    0       0      44,933 cells
+traceback-a    top      256e57f    routed       +18.1    0        +9.2 FF    0       0      47,256 cells (steering 19.4 ps flat)
+traceback-a    top      a954d40    routed       +30.2    0        +9.2 FF    0       0      47,256 cells, 19 hold buffers SLVT
+tile-d         tile     9d1f2b8    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS)
+release-1      tile     3065da9    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS)
+release-1      top      3065da9    sign-off     \-       \-       \-         \-      \-     stopped by a machine shutdown before its verdict
+release-2      tile     859c8d9    routed       +19.3    0        +5.7 FF    \-      0      31,476 cells
+release-2      tile     859c8d9    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
+release-2      top      859c8d9    routed       +30.2    0        +9.2 FF    \-      0      47,256 cells
+release-2      top      859c8d9    sign-off     +32.7    0        +7.1 FF    0       0      5,945 (SIGNOFF PASS)
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

@@ -1,29 +1,33 @@
 name,figure,value
 djd_decoder,bench_diagonal_cycles,4
-djd_decoder,cell_area_um2,5771.57
-djd_decoder,core_area_um2,187487
-djd_decoder,die_area_um2,191481
+djd_decoder,bench_segmented_not_whole,0
+djd_decoder,bench_sequence_reads,64
+djd_decoder,cell_area_um2,5945.26
+djd_decoder,core_area_um2,190811
+djd_decoder,die_area_um2,194828
 djd_decoder,excepted_endpoints,2818
 djd_decoder,exceptions,14
-djd_decoder,hold_slack_ns,0.006877
+djd_decoder,hold_slack_ns,0.007121
 djd_decoder,max_delays_ns,0.7407
 djd_decoder,multicycles,25
 djd_decoder,period_ns,0.7407
-djd_decoder,power_mw,450.576
-djd_decoder,setup_slack_ns,0.042782
-djd_decoder,synth_cells,21986
-djd_decoder,timed_endpoints,37055
-djd_decoder,wire_length_um,551266
+djd_decoder,power_mw,424.301
+djd_decoder,setup_slack_ns,0.032715
+djd_decoder,synth_cells,23670
+djd_decoder,timed_endpoints,37911
+djd_decoder,wire_length_um,553899
 djd_tile,bench_diagonal_cycles,4
-djd_tile,cell_area_um2,5193.06
+djd_tile,bench_segmented_not_whole,0
+djd_tile,bench_sequence_reads,64
+djd_tile,cell_area_um2,5150.57
 djd_tile,core_area_um2,7609.13
 djd_tile,die_area_um2,7800.88
 djd_tile,excepted_endpoints,0
 djd_tile,exceptions,4
-djd_tile,hold_slack_ns,0.002506
+djd_tile,hold_slack_ns,0.005118
 djd_tile,period_ns,0.7407
-djd_tile,power_mw,22.8646
-djd_tile,setup_slack_ns,0.033626
+djd_tile,power_mw,20.4246
+djd_tile,setup_slack_ns,0.031805
 djd_tile,synth_cells,25404
 djd_tile,timed_endpoints,31878
-djd_tile,wire_length_um,207552
+djd_tile,wire_length_um,206912

@@ -1,0 +1,97 @@
+.. ============================================================================
+.. release.rst           Release 1.0 run from a clean checkout
+.. ============================================================================
+
+##################################
+Run release-2: release 1.0
+##################################
+
+Commit 859c8d9 was cloned into an empty folder, with ``build/`` a new empty
+link, and built and checked with ``make signoff NUM_CORES=8``. The layouts
+of both levels took about 12 minutes, the tile's whole sign-off 33 minutes
+and the top's 90 minutes, beside a run of continuous integration and the
+release runs below. The layouts equal those of run release-1 (commit
+3065da9, stopped by a machine shutdown before the top's verdict): the
+routed tile gave +19.3 / +5.7 ps and the routed top +30.2 / +9.2 ps in the
+flow's final report, as before, since no layout input changed between the
+two commits.
+
+On the same layouts, ``signoff run --release`` was run at both levels, each
+with ``-j 4`` and its own ``--out``, and ``make handoff
+HANDOFF_RUN=release-2`` built the views.
+
+1  Sign-off
+===========
+
+The verdicts and main figures of the four sign-off runs are given in the
+following table. Slacks are the worst over both modes, setup at SS and hold
+at FF. Power is at TT with the workload run's activity.
+
+======================  ==============  ==============  ==========  ============================
+run                     setup (ps)      hold (ps)       power (mW)  verdict
+======================  ==============  ==============  ==========  ============================
+tile, ``--record``      +31.8           +5.1            20.4        SIGNOFF PASS (26 passed)
+tile, ``--release``     +31.8           +5.1            20.4        SIGNOFF PASS (27 passed)
+top, ``--record``       +32.7           +7.1            424.3       SIGNOFF PASS (28 passed)
+top, ``--release``      +32.7           +7.1            424.3       SIGNOFF PASS (29 passed)
+======================  ==============  ==============  ==========  ============================
+
+The top's static drop was 1.369% on VDD (9.58 mV at u_tile_10) and 1.244%
+on VSS, against 2.0, with each tile at the 20.42 mW of its own run. The
+tile's was 0.268% and 0.228%, against 1.0. DRC ran on 397 of the top's 1,984
+windows and 36 of the tile's 88. The mutant checks passed with the
+survivors of runs/mutants.rst (tile 18, 96, 102 and 108, where 18 is the
+valid-history reset value listed there as survivor 19; top 29, 104 and
+106). The report lines are in runs/excerpts/djd_tile_signoff.txt,
+djd_tile_release.txt, djd_decoder_signoff.txt and djd_decoder_release.txt,
+and the figures in runs/signoff.csv.
+
+2  Project checks
+=================
+
+``make signoff`` ran every project check after the two whole runs. Their
+results are given in the following table.
+
+====================================  ==========================================================  =======
+step of ``make signoff``              result                                                      verdict
+====================================  ==========================================================  =======
+``check-model``                       ties, seam reads (31 equal), 200 sequence-derived reads     pass
+                                      equal; random scores 7,624 of 14,561 reads differ
+``check-model-sequence``              2 of 2,000 sequence-derived reads differ                    fail
+``check-bumps``                       feed points match their generator                           pass
+``check-flow-*``                      tile +19.3 / +5.7 ps, top +30.2 / +9.2 ps, no router        pass
+                                      violation and no unrouted net
+``check-floorplan-*``                 tile 63.5% placed, top 61.3% placed, pins, rows, SRAMs,     pass
+                                      layers and chains
+``check-fanout-*``, ``-routed-*``     worst 19 and 6 synthesized, 20 and 7 routed, limit 24       pass
+``check-flat-func-SS``                S1 36.5 ps, S4 35.4 ps, band ends to steering 30.9 ps,      pass
+                                      46 groups
+``check-flat-func-FF``                worst hold +5.7 ps                                          pass
+``check-flat-shift-SS``, ``-FF``      worst hold +21.7 and +5.7 ps, scan links met                pass
+``check-scan-*``                      4 tile chains, 52 top chains shifted                        pass
+``check-fourstate``                   no control output unknown after reset                       pass
+``check-vt``                          SLVT 13.9%, 11.0% and 13.6%; tile 68.1%, top 62.1%          pass
+``equiv-routed-*``                    both routed netlists equivalent to their RTL                pass
+``clock-report``                      written, equal to run release-1's (runs/clock_tree.txt)     done
+====================================  ==========================================================  =======
+
+3  Hand-off
+===========
+
+``make handoff HANDOFF_RUN=release-2`` wrote every view into
+``build/handoff`` with its manifest (commit 859c8d9, run release-2), read
+each of the eight SDC files back into a fresh timer with no unconstrained
+endpoint in the functional mode and no unmatched command, and ended with
+``VIEWS CHECK PASS``. The readback and margin figures are those of the
+integration notes, section 6.6, and equal the ones of run release-1.
+
+4  What failed or was not run
+=============================
+
+The model's sequence-derived workload (``check-model-sequence``) failed as
+listed in signoff/pending: reads 1076 (704 x 703 frames) and 1846 (269 x
+276 frames) of 2,000 differ from whole-read traceback. ``make signoff``
+therefore ended with that step failed, and the block is not signed off.
+
+Sign-off's DRC ran on the windows that its default draw gives, not on the
+whole die. The SRAM figures rest on typical-only models and are estimates.
