@@ -98,12 +98,12 @@ survivor   mutation                                outcome
            diagonal count keeps no reset           (``make mutant-equiv-run-order``), the
                                                    steering's side ends without an answer
                                                    (section 3.3), on the older RTL and again
-                                                   on commit 859c8d9
+                                                   on commit 8e860a8
 111        rtl/djd_sequencer.sv line 320, the      proved: ``make mutant-equiv-top111`` shows
            traceback's unit tag keeps no reset     the sequencer driving traceback equivalent
                                                    (section 3.2), on the older RTL and again
                                                    on the rewritten sequencer of commit
-                                                   859c8d9
+                                                   8e860a8
 =========  ======================================  ============================================
 
 The check for survivor 16 holds the reset release to the fourth edge, which
@@ -142,9 +142,11 @@ proves the restriction on that unit. The make targets are in
 3.2  Results
 ------------
 
-The runs were made on the RTL of commit 859c8d9, with the rewritten
-sequencer and the segment traceback. The trace, steering and commit
-contexts were first brought to the ports of that RTL. The trace context now
+The runs were made again on the RTL of commit 8e860a8, with the rewritten
+sequencer and the segment traceback, on the machine beside a whole sign-off
+run, which makes the times longer than those of the first runs on this RTL
+(commit 859c8d9 of the earlier history, see runs/runs.rst). The trace,
+steering and commit contexts were first brought to the ports of that RTL. The trace context now
 also joins the store hold, the two capture hold signals and the diagonal
 number that pass between the sequencer and traceback (``store_hold``,
 ``request_blocked``, ``next_unit_busy`` and ``next_diagonal``). The commit
@@ -160,45 +162,54 @@ are kept in ``tools/mutant_equiv.txt``.
 ==========================  =============================================  =========================  =============
 target                      mutant and context                             verdict                    time
 ==========================  =============================================  =========================  =============
-``mutant-equiv-tile96``     tile 96, u_hi_history with its clock gate, a   equivalent                 5 s
+``mutant-equiv-tile96``     tile 96, u_hi_history with its clock gate, a   equivalent                 15 s
                             tile reset of at least 16 cycles and the
                             neighbour's cell valid register, which the
                             same reset clears. The valid output is shown
                             outside the reset, because the tile reads it
                             only into cell 2's s1_joint_valid, which the
                             reset clears.
-``mutant-equiv-top111``     top 111, the sequencer and traceback as the    equivalent                 15 s
+``mutant-equiv-top111``     top 111, the sequencer and traceback as the    equivalent                 26 s
                             decoder connects them, with the store and
                             capture holds and the diagonal number between
                             them, on one reset, since their registered
                             copies of the core reset load at the same
                             edge
-``mutant-equiv-run-order``  the sequencer against itself with its four     equivalent                 2 s
+``mutant-equiv-run-order``  the sequencer against itself with its four     equivalent                 4 s
                             steering outputs held between phase 0 cycles
                             and the run slot held until two advancing
                             preload slots since the reset, every input
                             free
-``mutant-equiv-top101``     top 101, the steering with the held inputs     no answer, no relation     419 s
-                            above                                          between the registers
+``mutant-equiv-top101``     top 101, the steering with the held inputs     no answer, the search's    729 s
+                            above                                          share of the budget used
+                                                                           up, no relation found
+``mutant-top94-alone``      top 94, the template feeder alone, every       no answer, no relation     695 s
+                            input free                                     between the registers
                                                                            found
-``mutant-equiv-top100``     top 100, the table commit beside the           differs at                 0.4 s
+``mutant-equiv-top94``      top 94, the template feeder with read_done     no answer, no relation     625 s
+                            passed on only while it reports the read's     between the registers
+                            length known, as the sequencer gives it        found
+``mutant-equiv-top100``     top 100, the table commit beside the           differs at                 0.9 s
                             sequencer, write address and data shown with   trn_wr_data_read[100],
                             the enable                                     frame 24
-``mutant-equiv-selftest``   top 28 in the context of top 111, and tile 96  differ at tile_first[9],   10 s, 0.2 s
+``mutant-equiv-selftest``   top 28 in the context of top 111, and tile 96  differ at tile_first[9],   29 s, 0.6 s
                             with a one-cycle reset, which the decoder      frame 95, and at
                             never gives                                    stay_valid_read, frame 42
-``mutant-tile-ports``       tiles 19, 96, 102 and 108, the tile alone      differ at dec_code[24],    2 to 3 s each
+``mutant-tile-ports``       tiles 19, 96, 102 and 108, the tile alone      differ at dec_code[24],    5 to 6 s each
                                                                            [28] and [25] and at
                                                                            lo_tpl_out[0], frames 46,
                                                                            46, 40 and 33
-``mutant-decoder-tile19``   tile 19 in all twelve tiles of the decoder,    differs at bank 0 macro 0  122 s
+``mutant-decoder-tile19``   tile 19 in all twelve tiles of the decoder,    differs at bank 0 macro 0  307 s
                             the macros as boxes                            wd_in[30], frame 77
 ==========================  =============================================  =========================  =============
 
 Every verdict is the same as on the RTL of commit dcf9d22, where these runs
 were first made. Survivor 111 stays equivalent on the rewritten sequencer.
-Survivor 101 again ends without an answer, after 419 s of its 900 s budget,
-so it stays unproven (section 3.3). Survivor 100 now differs first at
+Survivor 101 again ends without an answer: its search used up its share of
+the 900 s budget at 728 s (419 s, with no relation found, on the first run
+on this RTL), so it stays unproven (section 3.3). Survivor 94 was run for
+the first time here, in two contexts, and both ended without an answer
+(section 3.3). Survivor 100 now differs first at
 trn_wr_data_read[100] instead of [0], in the same frame, and survivor 19 in
 the decoder at bit 30 of the same macro's data pins instead of bit 33. The
 tile's RTL is unchanged since commit dcf9d22.
@@ -250,6 +261,22 @@ run slot before that, and changes its slot inputs only in phase 0, but the
 steering behind those inputs still needs the relation that the counts agree
 after a preload, which the search did not find.
 
+Survivor 94 removes one term of the feeder's end flag. The term counts
+only in the cycle after the read's last beat was taken, while that read's
+end is not yet in the queue of read ends, and only with a pop, and it then
+asks whether the frame being injected is the read's final frame. That frame
+is written to the buffer from the stage at the earliest in the cycle of
+that term, and reaches the injection queue two cycles later, so the frame
+being injected is an earlier one and the term is 0 in the design too. The
+argument needs a read to end only after its length is known, since a read
+end that comes before it leaves the buffer's read pointer inside the read
+while the injection count starts again. The sequencer ends a read only
+after both feeders have reported its length. eqcheck found no relation
+between the registers in either context, the feeder alone or with that
+restriction, so the survivor stays unproven; a proof would need the
+relation between the injection count, the buffer pointers and the stage as
+an invariant.
+
 Survivor 100 is not equivalent. The claim's two-cycle wait is redundant,
 since the idle flag is low in the cycle after any decision that starts a
 read, so the earlier copy never meets a read. It moves the tile writes, the
@@ -261,7 +288,8 @@ from above, so the earlier copy breaks no stated rule.
 4  Draws on the segment traceback
 =================================
 
-The top was drawn again after the traceback change, on commit 3065da9, by
+The top was drawn again after the traceback change, on commit 3065da9 of the
+earlier history (the RTL of commit 8e860a8), by
 continuous integration's mutant check (the default draw) and by one run with
 ``--seed 2`` (``signoff run signoff/djd_decoder.toml --only mutants --seed
 2``). Both passed. Every mutant of traceback, the decision writer and the
@@ -288,8 +316,13 @@ survivor   mutation                                outcome
 (seed 2)   injects a frame                         an index past the strand's end, so it is
                                                    injected invalid without a buffer read, and
                                                    the drain slots use no frame; not proved
-94         rtl/djd_feeder.sv line 132,             unproven: not yet worked through
-(seed 2)   inject_before_taken stuck at 0
+94         rtl/djd_feeder.sv line 132,             unproven: the flag is read only in the
+(seed 2)   inject_before_taken stuck at 0          cycle after a read's last beat was taken,
+                                                   before its end is queued, and with a pop;
+                                                   it then needs the final frame at the queue
+                                                   head, which that beat has not yet reached
+                                                   through the stage and the buffer; eqcheck
+                                                   found no relation (section 3.3)
 105        rtl/djd_metric_history.sv line 50, the  unproven, of the kind of survivor 19 of
 (seed 2)   valid history of tile 5, cell 2 keeps   section 1
            no reset

@@ -115,6 +115,14 @@ MUTANTS = {
     ],
 
     # Top: the traceback's unit tag keeps no reset
+    # Top: the feeder's injection reaches the final frame while the read's
+    # end is still being taken, stuck at 0
+    "top94": [
+        ("djd_feeder.sv",
+         "  assign inject_before_taken = (inject_index == taken_final);\n",
+         "  assign inject_before_taken = 1'b0;\n"),
+    ],
+
     "top111": [
         ("djd_sequencer.sv",
          "      for (int unit = 0; unit < UNITS; unit++) begin\n"
