@@ -60,6 +60,7 @@ HISTORY_RTL = djd_pkg.sv djd_clock_gate.sv djd_metric_history.sv
 TRACE_RTL   = djd_pkg.sv djd_clock_gate.sv djd_sequencer.sv djd_traceback.sv
 STEER_RTL   = djd_pkg.sv djd_clock_gate.sv djd_steering.sv
 ORDER_RTL   = djd_pkg.sv djd_clock_gate.sv djd_sequencer.sv
+FEEDER_RTL  = djd_pkg.sv djd_sram_256x128.sv djd_feeder.sv
 COMMIT_RTL  = djd_pkg.sv djd_clock_gate.sv djd_sync.sv djd_table_commit.sv djd_sequencer.sv
 TILE_RTL    = djd_pkg.sv djd_clock_gate.sv djd_lane.sv djd_metric_history.sv djd_band_cell.sv \
               djd_tile_control.sv djd_tile.sv
@@ -68,6 +69,7 @@ TILE_JOB    = mode:~reset reset:~{rst_n:~0} reset_cycles:~16 clock:~[clk] \
               constants:~{scan_en:~0}
 TOP_JOB     = mode:~reset reset:~{rst_n:~0} reset_cycles:~4 unset_registers:~coupled \
               clock:~[clk] constants:~{scan_en:~0}
+FEEDER_JOB  = mode:~reset reset:~{rst_n:~0} reset_cycles:~4 unset_registers:~coupled clock:~[clk]
 DECODER_JOB = mode:~reset reset:~{rst_n:~0,~hresetn:~0} reset_cycles:~20 clock:~[clk,~hclk] \
               control_rule:~off unset_registers:~coupled constants:~{scan_en:~0,~test_mode:~0}
 DECODER_RTL = $(notdir $(shell python3 -c "import json; \
@@ -102,6 +104,18 @@ mutant-equiv-run-order:
 mutant-equiv-top101:
 	$(call mutant_equiv,top101,djd_steer_context,$(STEER_RTL),tests/mutants/djd_steer_context.sv,$(TOP_JOB),0)
 
+# Top 94, the feeder alone with every input free
+.PHONY: mutant-top94-alone
+mutant-top94-alone: MUTANT_LIBS += $(MUTANT_RAMS)
+mutant-top94-alone:
+	$(call mutant_equiv,top94-feeder,djd_feeder,$(FEEDER_RTL),,$(FEEDER_JOB),0)
+
+# Top 94, the feeder with a read ending only once its length is known
+.PHONY: mutant-equiv-top94
+mutant-equiv-top94: MUTANT_LIBS += $(MUTANT_RAMS)
+mutant-equiv-top94:
+	$(call mutant_equiv,top94,djd_feeder_context,$(FEEDER_RTL),tests/mutants/djd_feeder_context.sv,$(FEEDER_JOB),0)
+
 # ----------------------------------------------------------------------------
 # Differences
 # ----------------------------------------------------------------------------
@@ -134,7 +148,7 @@ mutant-equiv-selftest:
 # Result lines
 # ----------------------------------------------------------------------------
 
-MUTANT_RUNS = tile96 top111 design-order top101 top100 tile19-tile tile96-tile tile102-tile \
+MUTANT_RUNS = tile96 top111 design-order top101 top94-feeder top94 top100 tile19-tile tile96-tile tile102-tile \
               tile108-tile tile19-decoder top28 tile96-short
 
 # The verdict and first difference of each run in build/mutants
