@@ -143,7 +143,7 @@ The macros are counted at 3 mW for each 256x64 macro and 5 mW for each
 measured, because the SRAM model is typical-only. The tiles' power is taken
 from the tiles' own sign-off runs.
 
-The block's power and the drops measured by sign-off in run release-2 are
+The block's power and the drops measured by sign-off in run release-3 are
 given in the following table. Power is at sign-off's typical corner, with
 the switching activity of the testbench's sustained workload run (reads
 back to back at one diagonal in 4 cycles). The current is the power over
@@ -209,7 +209,7 @@ The clock and reset requirements are given in the following table.
      - Both 0 in functional mode and both 1 in shift mode.
 
 The clock arrives at the registers through the block's own trees. At the
-slow corner the clock report of run release-2 gives an arrival of 502.0 to
+slow corner the clock report of run release-3 gives an arrival of 502.0 to
 542.9 ps at the tiles' flops, 517.8 to 528.0 ps at the SRAMs and 510.4 to
 534.6 ps at the registers behind the ``clk`` input ports, against 271.3 to
 284.0 ps at the tiles' clock pins. At the fast corner it gives 298.1 to
@@ -348,7 +348,7 @@ other message, or where an endpoint is unconstrained.
 Note that OpenSTA passes no rising clock edge through the kit's clock gate
 while its test enable is held at 1. In the shift mode it leaves the
 registers behind the clock gates unclocked: 2,337 endpoints of the top and
-13,951 of the tile (run release-2). The readback therefore checks the shift-mode endpoints
+13,951 of the tile (run release-3). The readback therefore checks the shift-mode endpoints
 with ``scan_en`` free, and the shift-mode delays are computed with
 ``scan_en`` free while the reference register is chosen. A timer that
 passes the edge needs no such step.
@@ -413,7 +413,7 @@ port that does not exist.
 ------------
 
 The figures of the following table come from ``make handoff
-HANDOFF_RUN=release-2`` on the layouts of run release-2 (commit 859c8d9).
+HANDOFF_RUN=release-3`` on the layouts of run release-3 (commit 76fd456).
 The readback gives the worst slack of the hand-off constraints on the
 netlist and SPEF, and the margin is the least one of the port budget rule.
 
@@ -463,7 +463,7 @@ unclocked by the timer with ``scan_en`` held (section 6.3). On a trial
 build of commit dcf9d22 the models agreed with timing on the netlist to
 within about 20 ps at the ports at the slow corner, the model being the
 more optimistic at the ``clk`` inputs and the register bus outputs. That
-comparison was not repeated on run release-2.
+comparison was not repeated on runs release-2 and release-3.
 
 The run records list what each run checked, and the README states whether
 the block is signed off.

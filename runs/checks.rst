@@ -3,14 +3,14 @@
 .. ============================================================================
 
 ###############################
-Project checks on run release-2
+Project checks on run release-3
 ###############################
 
-The project's own checks ran on the routed tile and top of run release-2, a
-clean checkout of commit 859c8d9 laid out by ``make signoff NUM_CORES=8``,
+The project's own checks ran on the routed tile and top of run release-3, a
+clean checkout of commit 76fd456 laid out by ``make signoff NUM_CORES=8``,
 which ran each of them after the two whole sign-off runs. The same checks
-gave the same figures on the equal layouts of run release-1 (commit
-3065da9), where each was run by hand. The hand-off check is run by ``make
+had given the same figures in run release-2 (commit 859c8d9 of an earlier
+history, see runs/runs.rst). The hand-off check is run by ``make
 handoff``, outside ``make signoff``. Each check is also run once on a bad
 input by ``make check-selftest`` and seen to fail there. The results are
 given in the following table.

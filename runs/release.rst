@@ -3,22 +3,24 @@
 .. ============================================================================
 
 ##################################
-Run release-2: release 1.0
+Run release-3: release 1.0
 ##################################
 
-Commit 859c8d9 was cloned into an empty folder, with ``build/`` a new empty
+Commit 76fd456 was cloned into an empty folder, with ``build/`` a new empty
 link, and built and checked with ``make signoff NUM_CORES=8``. The layouts
-of both levels took about 12 minutes, the tile's whole sign-off 33 minutes
-and the top's 90 minutes, beside a run of continuous integration and the
-release runs below. The layouts equal those of run release-1 (commit
-3065da9, stopped by a machine shutdown before the top's verdict): the
-routed tile gave +19.3 / +5.7 ps and the routed top +30.2 / +9.2 ps in the
-flow's final report, as before, since no layout input changed between the
-two commits.
+of both levels took 17 minutes, the tile's whole sign-off 88 minutes and
+the top's 168 minutes, beside a run of continuous integration, the
+mutant proofs of runs/mutants.rst and the release runs below, which made
+every step slower than when run alone. The routed tile gave +19.3 / +5.7 ps
+and the routed top +30.2 / +9.2 ps in the flow's final report.
+
+Every figure below equals that of run release-2, on commit 859c8d9 of an
+earlier history that was not kept (runs/runs.rst); the databases of the two
+runs were not compared.
 
 On the same layouts, ``signoff run --release`` was run at both levels, each
 with ``-j 4`` and its own ``--out``, and ``make handoff
-HANDOFF_RUN=release-2`` built the views.
+HANDOFF_RUN=release-3`` built the views.
 
 1  Sign-off
 ===========
@@ -72,18 +74,19 @@ step of ``make signoff``              result                                    
 ``check-fourstate``                   no control output unknown after reset                       pass
 ``check-vt``                          SLVT 13.9%, 11.0% and 13.6%; tile 68.1%, top 62.1%          pass
 ``equiv-routed-*``                    both routed netlists equivalent to their RTL                pass
-``clock-report``                      written, equal to run release-1's (runs/clock_tree.txt)     done
+``clock-report``                      written, equal to run release-2's (runs/clock_tree.txt)     done
 ====================================  ==========================================================  =======
 
 3  Hand-off
 ===========
 
-``make handoff HANDOFF_RUN=release-2`` wrote every view into
-``build/handoff`` with its manifest (commit 859c8d9, run release-2), read
+``make handoff HANDOFF_RUN=release-3`` wrote every view into
+``build/handoff`` with its manifest (commit 76fd456, run release-3), read
 each of the eight SDC files back into a fresh timer with no unconstrained
 endpoint in the functional mode and no unmatched command, and ended with
 ``VIEWS CHECK PASS``. The readback and margin figures are those of the
-integration notes, section 6.6, and equal the ones of run release-1.
+integration notes, section 6.6, and equal the ones of runs release-1 and
+release-2.
 
 4  What failed or was not run
 =============================

@@ -14,8 +14,9 @@ The commits named for runs flow-chain to release-2 (256e57f, a954d40,
 9d1f2b8, 3065da9 and 859c8d9) belong to an earlier history of this
 repository that was not kept; flow-chain ran on dcf9d22 with the flow's
 changes not yet committed. Their files were committed again as the commits
-that follow dcf9d22, and the figures that the README gives come from runs
-made on those commits.
+that follow dcf9d22, and run release-3 built and checked commit 76fd456 of
+this history from a clean checkout. The README's figures come from that
+run.
 
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
 run            level    commit     stage        WNS      TNS      hold       ovfl    DRC    area and cells
@@ -43,4 +44,8 @@ release-2      tile     859c8d9    routed       +19.3    0        +5.7 FF    \- 
 release-2      tile     859c8d9    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
 release-2      top      859c8d9    routed       +30.2    0        +9.2 FF    \-      0      47,256 cells
 release-2      top      859c8d9    sign-off     +32.7    0        +7.1 FF    0       0      5,945 (SIGNOFF PASS)
+release-3      tile     76fd456    routed       +19.3    0        +5.7 FF    \-      0      31,476 cells
+release-3      tile     76fd456    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
+release-3      top      76fd456    routed       +30.2    0        +9.2 FF    \-      0      47,256 cells
+release-3      top      76fd456    sign-off     +32.7    0        +7.1 FF    0       0      5,945 (SIGNOFF PASS, also --release)
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

@@ -13,14 +13,14 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/top_layout.png)
 
-*The routed top (run release-2): twelve tiles in two rows, the west column
+*The routed top (run release-3): twelve tiles in two rows, the west column
 with the four frame buffers, the eighteen traceback macros in the south
 strip. Drawn by `make routed-picture-djd_decoder`.*
 
 ## Status
 
-Figures come from run release-2, one `make signoff NUM_CORES=8` from a clean
-checkout of commit 859c8d9 (the RTL of commit dfc8acd), unless the table
+Figures come from run release-3, one `make signoff NUM_CORES=8` from a clean
+checkout of commit 76fd456 (the RTL of commit 8e860a8), unless the table
 names another run. Later commits change only records, documents and the
 contexts of the mutant proofs. Each run has a record in [runs/](runs/runs.rst), and sign-off excerpts
 are in [runs/excerpts/](runs/excerpts/). Power is at sign-off's typical
@@ -28,20 +28,20 @@ corner, with the activity of the bench's sustained workload run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +32.7 ps, hold +7.1 ps at FF (sign-off) | release-2 |
-| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 30.9 ps, all 46 groups met (flat timing at SS) | release-2 |
-| throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal, 576 state updates every 4 cycles at 12 lanes (bench workload) | release-2 |
-| traceback against whole-read traceback | equal | review case and 60 seam reads equal; sequence-derived reads: 2 of 2,000 differ (model), 0 of 64 (bench); random scores: 7,624 of 14,561 reads of 65 diagonals or more differ (8,684 with windows) | traceback-a, release-2 |
-| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 424,934 standard cells after routing (check-vt count) | release-2 |
-| tile utilization | 68% | 68.1% | release-2 |
-| top utilization | 62% | 62.1% (routed, with tile and SRAM footprints) | release-2 |
-| outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2); tile 76.032 x 102.6 um (7,800.9 um2) | release-2 |
-| channels between tiles | at most 10 um | 8.64 um | release-2 |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 1.37% VDD, 1.24% VSS, with the SRAMs at the target's 74 mW (estimate) | release-2 |
-| SLVT share | at most 32% | tile 13.9%, top's own 11.0%, block 13.6% | release-2 |
-| 24-load rule | steering, stall, broadcast | tile worst 20, top worst 7 (routed netlists) | release-2 |
-| power at the sustained workload | | at TT: tile 20.4 mW; block 424.3 mW (twelve tiles 245.1, the top's own cells 21.6, SRAMs 83.6 from their typical-only models, an estimate) | release-2 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS; with `--release`: tile SIGNOFF PASS, top SIGNOFF PASS | release-2 |
+| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +32.7 ps, hold +7.1 ps at FF (sign-off) | release-3 |
+| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 30.9 ps, all 46 groups met (flat timing at SS) | release-3 |
+| throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal, 576 state updates every 4 cycles at 12 lanes (bench workload) | release-3 |
+| traceback against whole-read traceback | equal | review case and 60 seam reads equal; sequence-derived reads: 2 of 2,000 differ (model), 0 of 64 (bench); random scores: 7,624 of 14,561 reads of 65 diagonals or more differ (8,684 with windows) | traceback-a, release-3 |
+| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 424,934 standard cells after routing (check-vt count) | release-3 |
+| tile utilization | 68% | 68.1% | release-3 |
+| top utilization | 62% | 62.1% (routed, with tile and SRAM footprints) | release-3 |
+| outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2); tile 76.032 x 102.6 um (7,800.9 um2) | release-3 |
+| channels between tiles | at most 10 um | 8.64 um | release-3 |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 1.37% VDD, 1.24% VSS, with the SRAMs at the target's 74 mW (estimate) | release-3 |
+| SLVT share | at most 32% | tile 13.9%, top's own 11.0%, block 13.6% | release-3 |
+| 24-load rule | steering, stall, broadcast | tile worst 20, top worst 7 (routed netlists) | release-3 |
+| power at the sustained workload | | at TT: tile 20.4 mW; block 424.3 mW (twelve tiles 245.1, the top's own cells 21.6, SRAMs 83.6 from their typical-only models, an estimate) | release-3 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS; with `--release`: tile SIGNOFF PASS, top SIGNOFF PASS | release-3 |
 
 ## What is closed and what is open
 
@@ -49,7 +49,7 @@ Closed: the specification with the segment traceback, the interface and
 the review table with its third section; the reference model; the RTL at 12
 lanes; the testbench (12 runs, all passing); continuous integration of both
 levels; both levels signed off whole in both modes with SIGNOFF PASS from a
-clean checkout (run release-2), and again with the release bars
+clean checkout (run release-3), and again with the release bars
 (`signoff run --release`); flat timing of both routed levels in both modes
 at SS and FF, with every recurrence and steering stage above the 25 ps
 margin; the clock report ([runs/clock_tree.txt](runs/clock_tree.txt)); scan
@@ -57,7 +57,7 @@ shift through all 52 chains of the routed netlists; a four-state run with no
 unknown control output after reset; both routed netlists proved equal to
 their RTL; the outline at 62% for the top and 68% for the tile
 ([doc/outline.rst](doc/outline.rst)); the hand-off views, built and checked
-against each other by `make handoff` on the layouts of run release-2. The
+against each other by `make handoff` on the layouts of run release-3. The
 project's checks and their results are listed in
 [runs/checks.rst](runs/checks.rst), and the release run in
 [runs/release.rst](runs/release.rst).
@@ -77,8 +77,8 @@ estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit 859c8d9. One `make signoff NUM_CORES=8` from a clean
-checkout of that commit (run release-2) gave SIGNOFF PASS at both levels,
+Release 1.0 is commit 76fd456. One `make signoff NUM_CORES=8` from a clean
+checkout of that commit (run release-3) gave SIGNOFF PASS at both levels,
 and `signoff run --release` on the same layouts gave SIGNOFF PASS for the
 tile and for the top. Every project check of the run passed except
 the model's sequence-derived workload, so the release carries that check
@@ -101,11 +101,10 @@ The views and their use are described in
 RTL freeze was declared on the RTL of commit 2eb09e9. From freeze on, an
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit, and coverage of both levels runs in continuous integration.
-Three changes followed: the feeder's injection queue written from one
-process per variable (the simulator's second-writer warning, commit
-b87e329), the segment traceback (case 1 of the second review, commit
-9b47a33) and its capture hold (the review of the segment traceback, commit
-dfc8acd). The tile's logic is unchanged since freeze; its package only
+Three changes followed, committed together as commit 8e860a8: the feeder's
+injection queue written from one process per variable (the simulator's
+second-writer warning), the segment traceback (case 1 of the second review)
+and its capture hold (the review of the segment traceback). The tile's logic is unchanged since freeze; its package only
 replaced the window length by the segment sizes. The outline figures that
 freeze joins to the targets are derived from the routed layouts in
 [doc/outline.rst](doc/outline.rst).
@@ -130,7 +129,11 @@ sign-off, equivalence of their last netlists, and the project's own checks
 (floorplan and scan targets, the 24-load rule on the synthesized and routed
 netlists, flow slack, router violations and unrouted nets against the
 pending list, and each check's failure on a bad input). A run from a fresh
-clone with an empty HOME, on commit 5ad7e84, passed in 28 minutes (and on commit 859c8d9 in 32).
+clone with an empty HOME passed on commit ff29d64 in 47 minutes, beside the
+project checks of run release-3, and on commit 76fd456 in 61 minutes, beside
+that run's whole sign-off runs and the mutant proofs. Runs of the same
+target without other work beside them took 28 to 32 minutes (on commits of
+the earlier history named in runs/runs.rst).
 
 `make signoff-djd_tile` and `make signoff-djd_decoder` run a whole
 sign-off. Flat timing of the routed levels is `make check-flat` (both modes
