@@ -288,8 +288,8 @@ so beats are at least two cycles apart. When ``tready`` stays low, traceback
 waits and then the array holds, and no base is lost.
 
 The base count in the score beat counts the bases sent for the read, modulo
-2^16. A read is traced in segments of 32 diagonals, each from the band best
-28 diagonals after its end. Where the traces of two neighbouring segments
+2^16. A read is traced in segments of 41 diagonals, each from the band best
+40 diagonals after its end. Where the traces of two neighbouring segments
 have not merged by then, the output joins two paths at the segment edge, and
 a base can be duplicated or lost there (Horologium-DJD specification,
 section 9.5). Otherwise the bases equal a trace of the whole read.
@@ -548,7 +548,7 @@ outcome, are given in the following table.
      - Access during a core reset
      - Served normally, with CORE_RESET reading 1.
    * - Traceback store
-     - A trace that still needs diagonal m - 128 and the run slot of
+     - A trace that still needs diagonal m - 170 and the run slot of
        diagonal m
      - The array holds the slot of diagonal m until the trace ends. No
        decision or shift is lost.

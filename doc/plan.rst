@@ -508,8 +508,8 @@ macros are listed in the following table.
    * - Traceback banks
      - fakeram_256x64 (16.72 x 42 um)
      - 18
-     - Two banks of nine, alternating by phase, one 432-bit word per loop
-       cycle, 48 of the 64 bits of each macro used
+     - Two banks of nine, 576-bit words, three words per diagonal in
+       alternate banks, every bit of each macro used
 
 8.1  Frame buffers
 ------------------
@@ -562,60 +562,28 @@ queue of read ends could overflow.
 8.2  Traceback store
 --------------------
 
-Each loop cycle of diagonals 0 to D writes the 432 decision bits of one
-phase, three bits for each of the 36 cells and 4 lanes, into one word of the
-nine macros of a bank. The diagonal number n counts run slots from the last
-core reset, across reads, so that back-to-back reads share the store without
-any bank changing hands. Diagonal d of a read has the number n = N0 + d,
-where N0 is the number of its diagonal 0. Exactly the words of diagonals 0
-to D are written, whatever the state of the slot in which they fall, and
-preload and drain slots write no words of their own. Phase k of diagonal n is written to bank k mod 2 at
-address 2 * (n mod 128) + k div 2. Each bank therefore holds two phases of
-the last 128 diagonals, and the store holds all four phases of them. The
-writer writes each word once, in the second cycle after the loop edge that
-captured it, so a held slot does not write a word twice.
+The store holds the decision codes of the last 170 diagonals. A diagonal's
+1,728 code bits, three bits for each of the 36 cells and 16 states, fill
+three 576-bit words, each written to all nine macros of one bank at one
+address. The diagonal number n counts run slots from the last core reset,
+across reads, so that back-to-back reads share the store without any bank
+changing hands. Diagonal d of a read has the number n = N0 + d, where N0 is
+the number of its diagonal 0. Exactly the words of diagonals 0 to D are
+written, whatever the state of the slot in which they fall, and preload and
+drain slots write no words of their own.
 
-The word of phase k is written in a cycle whose phase counter is k + 2
-(mod 4). Bank 0 is therefore written only in cycles of phase 0 and 2, and
-bank 1 only in cycles of phase 1 and 3, and each bank is free for a trace
-read in every other cycle, whether or not the array advances. The cycles
-are shared between the two trace units as in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 26 26 28
-
-   * - Cycle phase
-     - Bank written
-     - Bank free
-     - Trace unit reading
-   * - 0
-     - 0
-     - 1
-     - unit 0
-   * - 1
-     - 1
-     - 0
-     - unit 0
-   * - 2
-     - 0
-     - 1
-     - unit 1
-   * - 3
-     - 1
-     - 0
-     - unit 1
-
-Each unit can so read either bank once in every slot.
+The store index of diagonal n is r = n mod 170. Word w (0 to 2) of the
+diagonal is store word W = 3r + w, which stands in bank W mod 2 at address
+W div 2. The 510 words take addresses 0 to 254 of both banks, and address
+255 is not used. 170 diagonals is the most that the eighteen macros hold,
+because 18 x 256 x 64 bits is 170.7 diagonals.
 
 The nine macros of a bank form three groups. Group g (0 to 2) holds the four
 tiles 2g, 2g+1, 10-2g and 11-2g, which are the tiles of floorplan columns 2g
-and 2g+1, and is placed under those columns. Within a group, tile r of the
-list above (r = 0 to 3) takes bits [36r+35:36r] of the group's 144-bit
-slice, and within a tile the code of local cell c, lane m takes bits
-[3(4c+m)+2 : 3(4c+m)]. Macro 3g + j (j = 0 to 2) of a bank holds slice bits
-[48j+47:48j] in its bits [47:0], and its bits [63:48] are written 0. The
-resulting tile order is given in the following table.
+and 2g+1, and is placed under those columns. The group's slice of phase k
+holds 144 bits, the codes of its four tiles in the order of the following
+table, each tile's codes with local cell c, lane m in bits
+[3(4c+m)+2 : 3(4c+m)].
 
 .. list-table::
    :header-rows: 1
@@ -642,15 +610,61 @@ resulting tile order is given in the following table.
      - tile 6
      - tile 7
 
-A tile's codes can straddle two macros of a group, but no code does,
-because 48 is a multiple of 3. A trace read reads the same address in all
-nine macros of one bank.
+The group's four slices of a diagonal, phase 0 in the lowest bits, make its
+576-bit sequence G, and word w of the group is G[192w+191 : 192w]. Macro
+3g + j (j = 0 to 2) of a bank holds bits [64j+63 : 64j] of the group's word.
+The code of state s at group cell x = 3q + c, for the tile in place q of the
+list, is therefore entry 48 s[3:2] + 4x + s[1:0] of G, and lies in word
+w = entry div 64 as entry mod 64 of that word. Word 0 holds phase 0 and the
+first 48 bits of phase 1, word 1 the rest of phase 1 and the first 96 bits
+of phase 2, and word 2 the rest. A code can straddle two macros of a group,
+because 64 is not a multiple of 3, and a trace read reads all nine macros of
+one bank at one address.
 
-The steering unit keeps the shift history, sh(n) for the last 128
-diagonals, at entry n mod 128. The entry is written in phase 3 of the run
-slot of diagonal n, so slot n overwrites the shift of diagonal n - 128. The
-decision words of diagonal n are written in slots n + 1 and n + 2, so the
-history is the first of the two to lose a diagonal.
+Word w is complete once phase w + 1 is captured, and is written in the
+second cycle after the loop edge that captured that phase. Word 0 is
+therefore written in a cycle of phase 3, word 1 in phase 0 and word 2 in
+phase 1 of the next slot, and no word is written in a cycle of phase 2. A
+held slot captures nothing, so no word is written twice. The banks that a
+slot writes and leaves free are given in the following table, for the
+diagonal whose words 1 and 2 the slot writes, with store index r, and
+b = r mod 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Cycle phase
+     - Word written
+     - Bank written
+     - Bank free
+   * - 0
+     - word 1 of r
+     - 1 - b
+     - b
+   * - 1
+     - word 2 of r
+     - b
+     - 1 - b
+   * - 2
+     - none
+     - none
+     - both
+   * - 3
+     - word 0 of r + 1
+     - 1 - b
+     - b
+
+Trace unit 0 reads in the cycles of phases 0 and 1, and unit 1 in those of
+phases 2 and 3. Each unit so finds either bank free in one of its two
+cycles, whether or not the array advances, and can read any word once in
+every slot.
+
+The steering unit keeps the shift history, sh(n) for the last 170
+diagonals, at entry r. The entry is written in phase 3 of the run slot of
+diagonal n, so slot n overwrites the shift of diagonal n - 170. The decision
+words of diagonal n are written in slots n + 1 and n + 2, so the history is
+the first of the two to lose a diagonal.
 
 ========================================================================
 9  Traceback and output
@@ -659,12 +673,12 @@ history is the first of the two to lose a diagonal.
 9.1  Segments and traces
 ------------------------
 
-A read's bases are emitted in segments of S = 32 diagonals. Segment j holds
-the read's diagonals 32j to 32j + 31. Diagonals in this section are the
-read's own, d = n - N0 (section 8.2); the store and the shift history are
-indexed by the number n. Its trace starts from the band best
-(section 4) of diagonal e(j) = 32j + 31 + L, the last diagonal of a
-convergence region of L = 28 diagonals after the segment. It steps back
+A read's bases are emitted in segments of S = 41 diagonals. Segment j holds
+the read's diagonals 41j to 41j + 40. Diagonals in this section are the
+read's own, d = n - N0 (section 8.2), and the store and the shift history
+are indexed by the number n. The trace of segment j starts from the band
+best (section 4) of diagonal e(j) = 41j + 40 + L, the last diagonal of a
+convergence region of L = 40 diagonals after the segment. It steps back
 through the region without emitting, emits the bases of segment j, and stops
 below the segment. A trace that starts in a region where the paths from
 every cell have merged follows the read's best path through its segment, so
@@ -673,9 +687,9 @@ that the segments join without a seam.
 A segment is traced on its own only when e(j) < D. At the read's final
 diagonal D a final trace starts from the band best of D, which is the end
 cell, and emits everything from the first diagonal that no earlier trace
-covers up to D. With J segments traced on their own, that is diagonals 32J
-to D, and D - 32J <= S - 1 + L = 59 because e(J) >= D. A read with
-D <= 59 has no trace of its own segments, so its final trace is a trace of
+covers up to D. With J segments traced on their own, that is diagonals 41J
+to D, and D - 41J <= S - 1 + L = 80 because e(J) >= D. A read with
+D <= 80 has no trace of its own segments, so its final trace is a trace of
 the whole read.
 
 The traces of a read are therefore the following.
@@ -690,12 +704,12 @@ The traces of a read are therefore the following.
      - Stops
    * - segment j, while e(j) < D
      - band best of e(j)
-     - 32j to 32j + 31
-     - when the next diagonal is below 32j
+     - 41j to 41j + 40
+     - when the next diagonal is below 41j
    * - final
      - band best of D (the end cell)
-     - 32J to D
-     - at the origin's code 7, or below 32J
+     - 41J to D
+     - at the origin's code 7, or below 41J
 
 If the band best of a trace's start diagonal is invalid, the trace emits
 nothing. The final trace also carries the read's score, the band best metric
@@ -704,10 +718,11 @@ of D.
 9.2  Steps and bases
 --------------------
 
-A step at (d, p, s) reads the word of bank s[2] at address
-2 * ((N0 + d) mod 128) + s[3], and takes the code of tile p div 3, local
-cell p mod 3 and lane s[1:0]. The shifts sh(d-1) and sh(d-2) are the
-history entries of numbers N0 + d - 1 and N0 + d - 2. The steps are listed in the following table.
+A step at (d, p, s) reads store word 3r + w, for the store index r of
+number N0 + d and the word w that holds the code of (p, s) (section 8.2),
+and takes that code. The shifts sh(d-1) and sh(d-2) are the history entries
+of numbers N0 + d - 1 and N0 + d - 2. The steps are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -739,12 +754,13 @@ emitted its base. Every step of a path therefore belongs to exactly one
 segment, the one that holds its own diagonal, and when the traces of
 neighbouring segments follow one path each of its bases is emitted exactly
 once. A shift emits its new base b2 and the origin emits both of its bases.
+A position outside the band reads code 0.
 
 Bases are collected backward and reversed, so each segment's bases come out
-in forward order. A segment yields at most 16 bases, and the first segment
-of a read at most 17 (15 shifts and the two origin bases). A final trace
-covers at most 60 diagonals and yields at most 31 bases (29 shifts and the
-two origin bases), so each trace unit's reversal buffer holds 31 entries.
+in forward order. A segment yields at most 21 bases, and the first segment
+of a read at most 22 (20 shifts and the two origin bases). A final trace
+covers at most 81 diagonals and yields at most 42 bases (40 shifts and the
+two origin bases), so each trace unit's reversal buffer holds 42 entries.
 
 A step needs no shift or decision from before the trace's first emitted
 diagonal, because a step that would use one leaves and stops.
@@ -759,12 +775,12 @@ one-entry request register in phase 3 of slot e + 4, as the band best tree
 completes it, and is passed to its unit in any later cycle in which that
 unit has no trace in progress.
 
-A unit reads only in its own two cycles of each slot (section 8.2) and in
-the one of them in which the bank that it needs is free. A step takes a
-read cycle, a cycle in which the code and the two shifts are selected and
-registered, and a cycle in which the next step is computed, so a unit makes
-exactly one step in every slot, whatever the banks that its steps need and
-whether or not the array advances.
+A unit reads only in its own two cycles of each slot (section 8.2), and in
+the one of them in which the bank that it needs is not written. A step
+takes a read cycle, a cycle in which the code and the two shifts are
+selected and registered, and a cycle in which the next step and its word
+are computed, so a unit makes exactly one step in every slot, whatever the
+banks that its steps need and whether or not the array advances.
 
 A unit keeps the bases of its trace in its own reversal buffer. The buffers
 are emptied to the base output one base per cycle, in the order of the
@@ -784,7 +800,7 @@ The array holds in three cases, besides the frame condition of section 6.3.
    * - Store
      - The run slot of number m is held while a trace that is in progress
        or waiting in the request register has its first emitted diagonal
-       at number m - 128 or below, so that neither the shift history nor
+       at number m - 170 or below, so that neither the shift history nor
        the store overwrites a diagonal that a trace still reads.
    * - Capture
      - A slot in which a band best is captured for a trace is held unless
@@ -800,19 +816,18 @@ The array holds in three cases, besides the frame condition of section 6.3.
 Both holds of a slot are decided in phase 0 of the slot before it, the store
 hold from a flag registered in phase 3 of the slot before that, and the
 capture hold from the request and unit registers. Captures of one read are
-32 slots apart, except the last segment's and the final one, which are 1 to
-32 slots apart, and captures of different reads at least 14. A unit that is
+41 slots apart, except the last segment's and the final one, which are 1 to
+41 slots apart, and captures of different reads at least 14. A unit that is
 idle at the decision receives no other request before the capture that it
 waits for, so the register is empty when the held slot's capture comes.
 
 9.4  Convergence length
 -----------------------
 
-L is the largest convergence region for which, with the output ready and no
-frame starvation, no slot of a read is ever held by traceback, so that the
-array keeps one diagonal in 4 cycles. The count below is in loop slots, in
-which a held slot does not exist, for a trace of segment j with
-e = e(j) = 32j + 31 + L.
+L is the convergence region for which, with the output ready and no frame
+starvation, no slot of a read is ever held by traceback, so that the array
+keeps one diagonal in 4 cycles. The count below is in loop slots, in which
+a held slot does not exist, for a trace of segment j with e = e(j).
 
 .. list-table::
    :header-rows: 1
@@ -823,33 +838,118 @@ e = e(j) = 32j + 31 + L.
    * - e + 4
      - Band best of e captured in phase 3 into the request register.
    * - e + 5
-     - Request passed to its unit in phase 0. Unit 1 makes its first read
-       in phase 2 or 3 of this slot, unit 0 in phase 0 or 1 of the next.
+     - Request passed to its unit in phase 0, or in phase 1 when unit 0
+       ends its previous trace in phase 3 of slot e + 4. Unit 1 makes its
+       first read in phase 2 or 3 of this slot, unit 0 in phase 0 or 1 of
+       the next.
    * - e + 5 + t
-     - Latest slot of step t. A trace takes at most 32 + L steps, because
-       each step moves back at least one diagonal from e to e - 31 - L.
-   * - e + 38 + L
-     - The last step is decided in phase 3 of slot e + 37 + L at the latest,
-       and the unit has no trace in progress from phase 0 of this slot.
+     - Latest slot of step t. A trace takes at most S + L steps, because
+       each step moves back at least one diagonal from e to e - S - L + 1.
+   * - e + 6 + S + L
+     - The last step is decided in phase 3 of slot e + 5 + S + L at the
+       latest, and the unit has no trace in progress from phase 0 of this
+       slot.
 
-Two conditions follow.
+Two conditions follow for S and L.
 
-- The unit is free for the trace of segment j + 2, passed in slot e + 69,
-  when e + 38 + L <= e + 69, that is L <= 31.
-- The store hold for the slot of diagonal m reads the unit's state of
-  phase 3 of slot m - 2, in which the trace counts until m = e + 39 + L. The
-  trace's first diagonal is e - 31 - L, so no slot is held when
-  (e + 39 + L) - (e - 31 - L) <= 127, that is 70 + 2L <= 127 and L <= 28.
+- The unit is free for the trace of segment j + 2, passed in slot
+  e + 5 + 2S, when e + 6 + S + L <= e + 5 + 2S, that is L <= S - 1.
+- The store hold for the slot of number m reads the unit's state of phase 3
+  of slot m - 2, in which the trace counts until m = e + 7 + S + L. The
+  trace's first diagonal is e - S - L + 1, so no slot is held when
+  (e + 7 + S + L) - (e - S - L + 1) <= 169, that is 2S + 2L + 6 <= 169 and
+  S + L <= 81.
 
-L = 28 is therefore the largest, with one slot to spare in the second
-condition. A unit's previous trace has at most 31 bases and a score beat,
-sent at one base a cycle. A segment trace steps back at most two diagonals
-a step, so it takes at least 14 steps, 56 cycles, before it first emits. A
-final trace emits from its first step and can wait for its unit's previous
-bases for up to 33 cycles.
+The two units of section 9.3 thus give at most L = 40, at S = 41, with the
+first condition met exactly and one slot to spare in the second. These are
+the figures of the design.
 
-At a read's end the final trace can wait for its unit for up to 28 slots,
-and it covers up to 60 diagonals. With the output ready, the store rule
+The region must be long enough that the traces of neighbouring segments
+have merged on the workload of section 9.5. The reference model gives the
+following counts of sequence-derived reads that differ from whole-read
+traceback, with S = 41 and only L changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - L
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Seed 6
+   * - 28
+     - 0
+     - 0
+     - 1
+     - 1
+     - 4
+     - 2
+   * - 32
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - 1
+   * - 36
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - 40
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - 44
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 48
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Each seed has 2,000 reads. The count falls with L, from 8 of the 12,000
+reads at L = 28 to 1 at L = 40, and 44 is the first length at which all of
+them agree. At
+L = 40 one read differs, read 833 of seed 5 (647 x 667 frames), whose
+segmented trace gives 429 bases against 431 in a repeated stretch of TCG.
+
+A region of 44 diagonals or more is needed, so that every read of seeds 1
+to 6 agrees. The design has L = 40, four short of it, because two units
+reach no more, and a third unit was not built. On seeds 1 to 5 it leaves
+the one read above, so the check of section 9.5 fails. A third
+unit would take its reads in the free cycles that the table of section 8.2
+leaves, one bank having two free cycles in a slot and the other three. When
+all three units need the bank with two, one of them waits, so a third unit
+cannot be guaranteed a step in every slot. Served after the two older
+traces, the youngest trace takes one step in every two slots at worst, and
+the count above gives 2L + 1 <= 3S and S + 3L + 6 <= 169, which allow
+L = 44 at S = 30 or 31 with no slot to spare. Its read schedule over every
+pattern of banks has not been worked through.
+
+A unit's previous trace has at most 42 bases and a score beat, sent at one
+base a cycle. A segment trace steps back at most two diagonals a step, so it
+takes at least 20 steps, 80 cycles, before it first emits. A final trace
+emits from its first step and can wait for its unit's previous bases for up
+to 44 cycles.
+
+At a read's end the final trace can wait for its unit for up to 40 slots,
+and it covers up to 81 diagonals. With the output ready, the store rule
 holds no run slot, also between back-to-back reads, and the capture rule
 holds only the captures of short reads that follow each other closely,
 until the waiting request has passed to its unit.
@@ -862,13 +962,13 @@ e(j), and the trace of segment j + 1 the path from its own start. When the
 two paths have merged within the convergence region, the output equals
 whole-read traceback through the seam. When they have not merged, each
 segment still emits its own path within its own diagonals, so the output
-joins two different paths at diagonal 32j + 32. Bases of the step that
+joins two different paths at diagonal 41j + 41. Bases of the step that
 straddles the seam, or of the steps between the two paths' positions, can
 then be duplicated or lost, as with independent windows, and the read's base
 count counts the bases sent.
 
 On emissions derived from a base sequence the paths from every cell merge
-within a few diagonals, because the true state of each frame is favoured by
+within a few tens of diagonals on almost every read, because the true state of each frame is favoured by
 a margin that the noise does not cancel. The reference model checks this on
 a workload of sequence-derived reads. A random base sequence of G bases is
 drawn, and each strand gives each base position one or two frames with equal
@@ -877,7 +977,8 @@ frame's true state is uniform noise in -12 to +12, and every other byte lies
 a margin of 24 below it, with noise of its own in the same range. Transition
 scores are 0 for a joint shift, -8 for a joint stay and -4 for a
 single-strand stay. Reads with D from 100 to 2,000 are kept. On this
-workload segmented and whole-read traceback must agree on every read.
+workload segmented and whole-read traceback must agree on every read of
+seeds 1 to 5, 2,000 reads each.
 
 Note that the scores must be of this form. The recurrence adds both frames'
 emissions at every cell that a path visits, so with scores that are positive
