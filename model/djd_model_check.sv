@@ -41,7 +41,7 @@ module djd_model_check;
     int           reads;
     int           misses;
     int           invalid_ends;
-    int           long_reads;
+    int           segmented_reads;
     int           seam_differences;
     longint       diagonals;
     longint       bases;
@@ -49,7 +49,7 @@ module djd_model_check;
     reads = 0;
     misses = 0;
     invalid_ends = 0;
-    long_reads = 0;
+    segmented_reads = 0;
     seam_differences = 0;
     diagonals = 0;
     bases = 0;
@@ -70,8 +70,9 @@ module djd_model_check;
         reads++;
         diagonals += longint'(read.final_diagonal) + 1;
         bases += longint'(read.bases.size());
-        if (read.final_diagonal >= 64) begin
-          long_reads++;
+        // Shorter reads have only the final trace
+        if (read.final_diagonal >= MODEL_SEGMENT + MODEL_CONVERGENCE) begin
+          segmented_reads++;
           if (read.bases != read.ideal_bases)
             seam_differences++;
         end
@@ -87,7 +88,8 @@ module djd_model_check;
     $display("bases                  %0d", bases);
     $display("end cell outside band  %0d", misses);
     $display("end cell invalid       %0d", invalid_ends);
-    $display("segmented not ideal    %0d of %0d reads of 65 diagonals or more", seam_differences, long_reads);
+    $display("segmented not ideal    %0d of %0d reads of %0d diagonals or more", seam_differences,
+             segmented_reads, MODEL_SEGMENT + MODEL_CONVERGENCE + 1);
     ok = (reads == max_strand * max_strand) && (misses == 0) && (invalid_ends == 0);
   endtask
 
@@ -136,26 +138,28 @@ module djd_model_check;
 
   // The first read is case 1 of the second design review: with 64-diagonal
   // windows the joint shift from diagonal 62 to 64 was emitted twice (ACGG).
-  // The others put the shift across the segment edge at 32 and 64, and the
-  // near-tie beside it, at every switch from 14 to 18 and 30 to 34.
+  // The others put the shift across the segment edges at 41 and 82, and the
+  // near-tie beside it, at every switch from 19 to 23 and 39 to 43.
   task automatic check_seam(output bit ok);
     bit read_ok;
     int reads;
     int failures;
+    int centre;
 
     reads = 0;
     failures = 0;
     seam_read(SEAM_FRAMES, 32, SEAM_CPL_YZ, read_ok);
     reads++;
     failures += int'(!read_ok);
-    for (int switch = 14; switch <= 34; switch++) begin
-      if (switch > 18 && switch < 30)
-        continue;
-      for (int tie = 0; tie < 3; tie++) begin
-        seam_read(2 * switch + 10 + tie * 9, switch,
-                  (tie == 0) ? SEAM_CPL_YZ : ((tie == 1) ? MISMATCH : 8'(-1)), read_ok);
-        reads++;
-        failures += int'(!read_ok);
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      centre = (edge_index * MODEL_SEGMENT + 1) / 2;
+      for (int switch = centre - 2; switch <= centre + 2; switch++) begin
+        for (int tie = 0; tie < 3; tie++) begin
+          seam_read(2 * switch + 10 + tie * 9, switch,
+                    (tie == 0) ? SEAM_CPL_YZ : ((tie == 1) ? MISMATCH : 8'(-1)), read_ok);
+          reads++;
+          failures += int'(!read_ok);
+        end
       end
     end
     $display("seam reads             %0d, %0d differ from whole-read traceback", reads, failures);

@@ -8,16 +8,20 @@ package djd_model_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int MODEL_LANES      = 12;
-  localparam int MODEL_BAND       = 3 * MODEL_LANES;
-  localparam int MODEL_CELLS      = MODEL_LANES / 4;
-  localparam int MODEL_TILES      = MODEL_BAND / MODEL_CELLS;
-  localparam int MODEL_STATES     = 16;
-  localparam int MODEL_CODES      = 7;
-  localparam int MODEL_SEGMENT     = 32;
-  localparam int MODEL_CONVERGENCE = 28;
-  localparam int MODEL_LO_START   = -(MODEL_BAND / 2 - 1);
-  localparam int MODEL_MAX_FRAMES = 32767;
+  localparam int MODEL_LANES       = 12;
+  localparam int MODEL_BAND        = 3 * MODEL_LANES;
+  localparam int MODEL_CELLS       = MODEL_LANES / 4;
+  localparam int MODEL_TILES       = MODEL_BAND / MODEL_CELLS;
+  localparam int MODEL_STATES      = 16;
+  localparam int MODEL_CODES       = 7;
+  localparam int MODEL_SEGMENT     = 41;
+  localparam int MODEL_CONVERGENCE = 40;
+  localparam int MODEL_LO_START    = -(MODEL_BAND / 2 - 1);
+  localparam int MODEL_MAX_FRAMES  = 32767;
+
+  // A final trace covers at most S + L diagonals, with one base for every joint
+  // shift and two at the origin.
+  localparam int MODEL_REVERSAL    = (MODEL_SEGMENT - 1 + MODEL_CONVERGENCE) / 2 + 2;
 
   localparam logic [2:0] MODEL_CODE_TPL_STAY = 3'd5;
   localparam logic [2:0] MODEL_CODE_CPL_STAY = 3'd6;
@@ -474,6 +478,10 @@ package djd_model_pkg;
         p = next_p;
         s = next_s;
       end
+
+      if (!ideal && backward.size() > MODEL_REVERSAL)
+        $error("djd_model: trace %0d yields %0d bases, more than the %0d-entry reversal buffer",
+               job, backward.size(), MODEL_REVERSAL);
 
       for (int q = backward.size() - 1; q >= 0; q--) begin
         if (ideal)

@@ -19,5 +19,9 @@ verilator --binary --timing -O2 -CFLAGS -O2 --build-jobs 4 \
   "$root/model/djd_model_pkg.sv" "$root/model/djd_model_check.sv" \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "MODEL CHECK FAIL (build)"; exit 1; }
 
+if [ "$check" = build ]; then
+  exit 0
+fi
+
 # Model errors must not stop the run before the check prints its figures.
 "$build/obj/djd_model_check" +check="$check" +seed="$seed" +verilator+error+limit+100000 "${@:3}"
