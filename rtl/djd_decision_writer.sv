@@ -5,25 +5,29 @@
 module djd_decision_writer
   import djd_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
-  input  logic                  advance,
-  input  logic                  slot_run,
-  input  logic [6:0]            slot_index,
+  input  logic                     advance,
+  input  logic                     slot_run,
+  input  logic [STORE_INDEX_W-1:0] slot_index,
 
-  input  logic [DECISION_W-1:0] dec_code,
+  input  logic [DECISION_W-1:0]    dec_code,
 
-  input  logic                  read_enable,
-  input  logic                  read_bank,
-  input  logic [7:0]            read_address,
-  output logic [DECISION_W-1:0] read_data
+  output logic                     write_next,
+  output logic                     write_next_bank,
+
+  input  logic                     read_enable,
+  input  logic                     read_bank,
+  input  logic [7:0]               read_address,
+  output logic [STORE_WORD_W-1:0]  read_data
 );
 
   localparam int TILE_CODE_W = DECISION_W / TILES;
   localparam int GROUPS      = TB_MACROS / 3;
-  localparam int RAM_USED_W  = 4 * TILE_CODE_W / 3;
+  localparam int SLICE_W     = 4 * TILE_CODE_W;
+  localparam int GROUP_W     = STORE_WORD_W / GROUPS;
 
   // --------------------------------------------------------------------------
   // Loop clock
@@ -57,8 +61,8 @@ module djd_decision_writer
 
   // The tiles present diagonal n during slot n+1, so the slot tag is held
   // for one slot.
-  logic       code_run;
-  logic [6:0] code_index;
+  logic                     code_run;
+  logic [STORE_INDEX_W-1:0] code_index;
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
@@ -74,25 +78,72 @@ module djd_decision_writer
   // Capture stage
   // --------------------------------------------------------------------------
 
+  // A diagonal's four phases fill three store words. Word w is complete
+  // once phase w + 1 is captured, and takes the end of the phase before.
+  logic [8:0]            word_number;
   logic [DECISION_W-1:0] capture_data;
+  logic [DECISION_W-1:0] previous_data;
   logic                  capture_write;
+  logic [1:0]            capture_word;
   logic [7:0]            capture_address;
   logic                  capture_bank;
+
+  assign word_number = 9'(code_index) + 9'({code_index, 1'b0}) + 9'(phase) - 9'd1;
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
       capture_write   <= 1'b0;
+      capture_word    <= '0;
       capture_address <= '0;
       capture_bank    <= 1'b0;
     end else begin
-      capture_write   <= code_run;
-      capture_address <= {code_index, phase[1]};
-      capture_bank    <= phase[0];
+      capture_write   <= code_run & (phase != 2'd0);
+      capture_word    <= phase - 2'd1;
+      capture_address <= word_number[8:1];
+      capture_bank    <= word_number[0];
     end
   end
 
   always_ff @(posedge loop_clk) begin
-    capture_data <= dec_code;
+    capture_data  <= dec_code;
+    previous_data <= capture_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Store word
+  // --------------------------------------------------------------------------
+
+  // Group g holds tiles 2g, 2g+1, 10-2g and 11-2g, the two tile columns above
+  // its macros. A group's four phase slices, in phase order, make its three
+  // words.
+  function automatic int tile_bit(int group, int group_bit);
+    int slot;
+    int tile;
+    slot = group_bit / TILE_CODE_W;
+    case (slot)
+      0:       tile = 2 * group;
+      1:       tile = 2 * group + 1;
+      2:       tile = TILES - 2 - 2 * group;
+      default: tile = TILES - 1 - 2 * group;
+    endcase
+    return TILE_CODE_W * tile + group_bit % TILE_CODE_W;
+  endfunction
+
+  logic [2*SLICE_W-1:0]  slice_pair [GROUPS];
+  logic [STORE_WORD_W-1:0] store_word;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int bit_index = 0; bit_index < SLICE_W; bit_index++) begin
+        slice_pair[group][bit_index]           = previous_data[tile_bit(group, bit_index)];
+        slice_pair[group][SLICE_W + bit_index] = capture_data[tile_bit(group, bit_index)];
+      end
+      case (capture_word)
+        2'd0:    store_word[GROUP_W*group+:GROUP_W] = slice_pair[group][0+:GROUP_W];
+        2'd1:    store_word[GROUP_W*group+:GROUP_W] = slice_pair[group][48+:GROUP_W];
+        default: store_word[GROUP_W*group+:GROUP_W] = slice_pair[group][96+:GROUP_W];
+      endcase
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -101,11 +152,11 @@ module djd_decision_writer
 
   // The capture registers hold through a stalled slot, so a word is written
   // only in the cycle after the loop edge that captured it.
-  logic                  write_strobe;
-  logic                  write_enable;
-  logic [7:0]            write_address;
-  logic                  write_bank;
-  logic [DECISION_W-1:0] write_data;
+  logic                    write_strobe;
+  logic                    write_enable;
+  logic [7:0]              write_address;
+  logic                    write_bank;
+  logic [STORE_WORD_W-1:0] write_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,49 +173,26 @@ module djd_decision_writer
   end
 
   always_ff @(posedge clk) begin
-    write_data <= capture_data;
+    write_data <= store_word;
   end
 
-  // --------------------------------------------------------------------------
-  // Macro word order
-  // --------------------------------------------------------------------------
+  // Traceback reads a bank in the next cycle only when it is not written.
+  assign write_next      = capture_write & write_strobe;
+  assign write_next_bank = capture_bank;
 
-  // Group g holds tiles 2g, 2g+1, 10-2g and 11-2g, the two tile columns above
-  // its macros. Below 16 lanes the upper macro bits are unused and written 0.
   logic [63:0] ram_write_data [TB_MACROS];
   logic [63:0] ram_read_data  [2][TB_MACROS];
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int column = 0; column < 3; column++) begin
-        ram_write_data[3*group+column] = '0;
-        for (int bit_index = 0; bit_index < RAM_USED_W; bit_index++) begin
-          ram_write_data[3*group+column][bit_index] = write_data[tile_bit(group, RAM_USED_W*column + bit_index)];
-        end
-      end
+    for (int ram = 0; ram < TB_MACROS; ram++) begin
+      ram_write_data[ram] = write_data[64*ram+:64];
     end
   end
-
-  function automatic int tile_bit(int group, int group_bit);
-    int slot;
-    int tile;
-    slot = group_bit / TILE_CODE_W;
-    case (slot)
-      0:       tile = 2 * group;
-      1:       tile = 2 * group + 1;
-      2:       tile = TILES - 2 - 2 * group;
-      default: tile = TILES - 1 - 2 * group;
-    endcase
-    return TILE_CODE_W * tile + group_bit % TILE_CODE_W;
-  endfunction
 
   // --------------------------------------------------------------------------
   // Bank ports
   // --------------------------------------------------------------------------
 
-  // Phase k is written in a cycle of phase k + 2, so bank 0 is written only
-  // in even cycles and bank 1 only in odd ones, and traceback reads each bank
-  // only in the other cycles.
   logic [1:0] bank_write;
   logic [1:0] bank_enable;
   logic [7:0] bank_address [2];
@@ -358,12 +386,8 @@ module djd_decision_writer
   end
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int column = 0; column < 3; column++) begin
-        for (int bit_index = 0; bit_index < RAM_USED_W; bit_index++) begin
-          read_data[tile_bit(group, RAM_USED_W*column + bit_index)] = ram_read_data[read_bank_q][3*group+column][bit_index];
-        end
-      end
+    for (int ram = 0; ram < TB_MACROS; ram++) begin
+      read_data[64*ram+:64] = ram_read_data[read_bank_q][ram];
     end
   end
 

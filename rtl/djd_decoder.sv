@@ -217,19 +217,20 @@ module djd_decoder
   logic               store_hold;
   logic               request_blocked;
   logic               next_unit_busy;
-  logic [7:0]         next_diagonal;
+  logic [NUMBER_W-1:0] next_diagonal;
   logic               steer_advance;
   logic               steer_run;
   logic               steer_preload;
-  logic [6:0]         steer_index;
+  logic [STORE_INDEX_W-1:0] steer_index;
   logic               writer_advance;
   logic               writer_run;
-  logic [6:0]         writer_index;
+  logic [STORE_INDEX_W-1:0] writer_index;
   logic               trace_advance;
   logic               trace_run;
   logic               trace_last;
   logic               trace_segment_end;
-  logic [7:0]         trace_index;
+  logic [NUMBER_W-1:0] trace_index;
+  logic [STORE_INDEX_W-1:0] trace_store;
 
   djd_sequencer u_sequencer (
     .clk                (clk),
@@ -270,7 +271,8 @@ module djd_decoder
     .trace_run          (trace_run),
     .trace_last         (trace_last),
     .trace_segment_end  (trace_segment_end),
-    .trace_index        (trace_index)
+    .trace_index        (trace_index),
+    .trace_store        (trace_store)
   );
 
   // --------------------------------------------------------------------------
@@ -781,7 +783,7 @@ module djd_decoder
   // Steering
   // --------------------------------------------------------------------------
 
-  logic [127:0] shift_history;
+  logic [STORE_DEPTH-1:0] shift_history;
 
   djd_steering u_steering (
     .clk              (clk),
@@ -809,7 +811,9 @@ module djd_decoder
   logic                  read_enable;
   logic                  read_bank;
   logic [7:0]            read_address;
-  logic [DECISION_W-1:0] read_data;
+  logic [STORE_WORD_W-1:0] read_data;
+  logic                  write_next;
+  logic                  write_next_bank;
   logic                  base_valid;
   logic                  base_ready;
   logic [1:0]            base;
@@ -818,17 +822,19 @@ module djd_decoder
   logic [15:0]           score;
 
   djd_decision_writer u_decision_writer (
-    .clk          (clk),
-    .rst_n        (writer_rst_n),
-    .scan_en      (scan_en),
-    .advance      (writer_advance),
-    .slot_run     (writer_run),
-    .slot_index   (writer_index),
-    .dec_code     (dec_code),
-    .read_enable  (read_enable),
-    .read_bank    (read_bank),
-    .read_address (read_address),
-    .read_data    (read_data)
+    .clk             (clk),
+    .rst_n           (writer_rst_n),
+    .scan_en         (scan_en),
+    .advance         (writer_advance),
+    .slot_run        (writer_run),
+    .slot_index      (writer_index),
+    .dec_code        (dec_code),
+    .write_next      (write_next),
+    .write_next_bank (write_next_bank),
+    .read_enable     (read_enable),
+    .read_bank       (read_bank),
+    .read_address    (read_address),
+    .read_data       (read_data)
   );
 
   djd_traceback u_traceback (
@@ -840,10 +846,13 @@ module djd_decoder
     .slot_last        (trace_last),
     .slot_segment_end (trace_segment_end),
     .slot_index       (trace_index),
+    .slot_store       (trace_store),
     .next_diagonal    (next_diagonal),
     .best_metric      (best_metric),
     .best_index       (best_index),
     .best_valid       (best_valid),
+    .write_next       (write_next),
+    .write_next_bank  (write_next_bank),
     .read_enable      (read_enable),
     .read_bank        (read_bank),
     .read_address     (read_address),

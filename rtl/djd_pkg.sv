@@ -41,11 +41,15 @@ package djd_pkg;
   // Traceback and scan
   // --------------------------------------------------------------------------
 
-  localparam int SEGMENT        = 32;
-  localparam int CONVERGENCE    = 28;
-  localparam int TRACE_DEPTH    = 31;
+  localparam int SEGMENT        = 41;
+  localparam int CONVERGENCE    = 40;
+  localparam int TRACE_DEPTH    = 42;
+  localparam int STORE_DEPTH    = 170;
+  localparam int STORE_INDEX_W  = 8;
+  localparam int NUMBER_W       = 9;
   localparam int TB_MACROS      = 9;
   localparam int DECISION_W     = BAND * 4 * CODE_W;
+  localparam int STORE_WORD_W   = TB_MACROS * 64;
   localparam int TILE_CHAINS    = 4;
   localparam int TOP_CHAINS     = 4;
   localparam int SCAN_CHAINS    = TILES * TILE_CHAINS + TOP_CHAINS;

@@ -30,7 +30,7 @@ module djd_sequencer
   input  logic                 store_hold,
   input  logic                 request_blocked,
   input  logic                 next_unit_busy,
-  output logic [7:0]           next_diagonal,
+  output logic [NUMBER_W-1:0]  next_diagonal,
 
   output logic [TILES-1:0]     tile_advance,
   output logic [2*TILES-1:0]   tile_phase,
@@ -40,17 +40,18 @@ module djd_sequencer
   output logic                 steer_advance,
   output logic                 steer_run,
   output logic                 steer_preload,
-  output logic [6:0]           steer_index,
+  output logic [STORE_INDEX_W-1:0] steer_index,
 
   output logic                 writer_advance,
   output logic                 writer_run,
-  output logic [6:0]           writer_index,
+  output logic [STORE_INDEX_W-1:0] writer_index,
 
   output logic                 trace_advance,
   output logic                 trace_run,
   output logic                 trace_last,
   output logic                 trace_segment_end,
-  output logic [7:0]           trace_index
+  output logic [NUMBER_W-1:0]  trace_index,
+  output logic [STORE_INDEX_W-1:0] trace_store
 );
 
   // --------------------------------------------------------------------------
@@ -72,7 +73,8 @@ module djd_sequencer
     logic       next_first;
     logic       next_preload;
     logic       segment_end;
-    logic [7:0] index;
+    logic [NUMBER_W-1:0]      index;
+    logic [STORE_INDEX_W-1:0] store;
   } slot_tag_t;
 
   localparam int PAIRS         = TILES / 2;
@@ -127,7 +129,9 @@ module djd_sequencer
 
   state_t                   state;
   logic [16:0]              slot_count;
-  logic [7:0]               diagonal_number;
+  logic [NUMBER_W-1:0]      diagonal_number;
+  logic [STORE_INDEX_W-1:0] store_index;
+  logic [5:0]               segment_count;
   logic [CAPTURE_AGE-1:0]   capture_history;
   logic                     flush_pending;
 
@@ -147,7 +151,7 @@ module djd_sequencer
   assign start_ready   = table_loaded & ~commit_active & tpl_read_available & cpl_read_available;
   assign last_diagonal = final_known & (slot_count == final_diagonal);
   assign segment_end   = (slot_count >= 17'(TRACE_START))
-                       & (slot_count[4:0] == 5'(TRACE_START % SEGMENT)) & ~last_diagonal;
+                       & (segment_count == 6'(TRACE_START % SEGMENT)) & ~last_diagonal;
   assign capture_slot  = capture_history[CAPTURE_DELAY-1]
                        & (request_blocked | (capture_history[CAPTURE_AGE-1] & next_unit_busy));
   assign run_ready     = tpl_frame_ready & cpl_frame_ready & ~store_hold & ~capture_slot;
@@ -176,6 +180,7 @@ module djd_sequencer
         tag.last         = last_diagonal;
         tag.segment_end  = segment_end;
         tag.index        = diagonal_number;
+        tag.store        = store_index;
       end
       default: begin
         go               = ~capture_slot;
@@ -193,6 +198,8 @@ module djd_sequencer
       state           <= IDLE;
       slot_count      <= '0;
       diagonal_number <= '0;
+      store_index     <= '0;
+      segment_count   <= '0;
       capture_history <= '0;
       flush_pending   <= 1'b1;
       read_start    <= 1'b0;
@@ -214,14 +221,18 @@ module djd_sequencer
           end
           PRELOAD: begin
             if (slot_count == 17'(PRELOAD_SLOTS - 1)) begin
-              state      <= RUN;
-              slot_count <= '0;
+              state         <= RUN;
+              slot_count    <= '0;
+              segment_count <= '0;
             end else begin
               slot_count <= slot_count + 17'd1;
             end
           end
           RUN: begin
-            diagonal_number <= diagonal_number + 8'd1;
+            diagonal_number <= diagonal_number + NUMBER_W'(1);
+            store_index     <= (store_index == STORE_INDEX_W'(STORE_DEPTH - 1)) ? '0
+                             : store_index + STORE_INDEX_W'(1);
+            segment_count   <= (segment_count == 6'(SEGMENT - 1)) ? '0 : segment_count + 6'd1;
             if (last_diagonal) begin
               state      <= DRAIN;
               slot_count <= '0;
@@ -341,19 +352,21 @@ module djd_sequencer
       trace_last        <= 1'b0;
       trace_segment_end <= 1'b0;
       trace_index       <= '0;
+      trace_store       <= '0;
     end else begin
       steer_advance     <= unit_advance[UNIT_STEER];
       steer_run         <= unit_tag[UNIT_STEER].run;
       steer_preload     <= unit_tag[UNIT_STEER].preload;
-      steer_index       <= unit_tag[UNIT_STEER].index[6:0];
+      steer_index       <= unit_tag[UNIT_STEER].store;
       writer_advance    <= unit_advance[UNIT_WRITER];
       writer_run        <= unit_tag[UNIT_WRITER].run;
-      writer_index      <= unit_tag[UNIT_WRITER].index[6:0];
+      writer_index      <= unit_tag[UNIT_WRITER].store;
       trace_advance     <= unit_advance[UNIT_TRACE];
       trace_run         <= unit_tag[UNIT_TRACE].run;
       trace_last        <= unit_tag[UNIT_TRACE].last;
       trace_segment_end <= unit_tag[UNIT_TRACE].segment_end;
       trace_index       <= unit_tag[UNIT_TRACE].index;
+      trace_store       <= unit_tag[UNIT_TRACE].store;
     end
   end
 

@@ -12,7 +12,7 @@ module djd_steering
   input  logic                 advance,
   input  logic                 slot_run,
   input  logic                 slot_preload,
-  input  logic [6:0]           slot_index,
+  input  logic [STORE_INDEX_W-1:0] slot_index,
 
   input  logic [63:0]          lo_end_metric,
   input  logic                 lo_end_valid,
@@ -24,7 +24,7 @@ module djd_steering
 
   output logic [3*TILES-1:0]   tile_shift,
   output logic                 inject_shift,
-  output logic [127:0]         shift_history
+  output logic [STORE_DEPTH-1:0] shift_history
 );
 
   // --------------------------------------------------------------------------
@@ -236,9 +236,9 @@ module djd_steering
   // Shift history
   // --------------------------------------------------------------------------
 
-  // Entry n mod 128 holds sh(n) for the last 128 diagonals, so a trace can
+  // Entry n mod 170 holds sh(n) for the last 170 diagonals, so a trace can
   // look up any diagonal that the store still holds.
-  logic [127:0] history;
+  logic [STORE_DEPTH-1:0] history;
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin

@@ -13,19 +13,22 @@ module djd_traceback
   input  logic                    slot_run,
   input  logic                    slot_last,
   input  logic                    slot_segment_end,
-  input  logic [7:0]              slot_index,
-  input  logic [7:0]              next_diagonal,
+  input  logic [NUMBER_W-1:0]     slot_index,
+  input  logic [STORE_INDEX_W-1:0] slot_store,
+  input  logic [NUMBER_W-1:0]     next_diagonal,
 
   input  logic [16*TILES-1:0]     best_metric,
   input  logic [6*TILES-1:0]      best_index,
   input  logic [TILES-1:0]        best_valid,
 
+  input  logic                    write_next,
+  input  logic                    write_next_bank,
   output logic                    read_enable,
   output logic                    read_bank,
   output logic [7:0]              read_address,
-  input  logic [DECISION_W-1:0]   read_data,
+  input  logic [STORE_WORD_W-1:0] read_data,
 
-  input  logic [127:0]            shift_history,
+  input  logic [STORE_DEPTH-1:0]  shift_history,
   output logic                    store_hold,
   output logic                    request_blocked,
   output logic                    next_unit_busy,
@@ -41,6 +44,9 @@ module djd_traceback
   localparam int UNITS       = 2;
   localparam int COUNT_W     = $clog2(TRACE_DEPTH + 1);
   localparam int CAPTURE_AGE = 4;
+  localparam int GROUPS      = TB_MACROS / 3;
+  localparam int WORD_CODES  = STORE_WORD_W / GROUPS / CODE_W;
+  localparam int STORE_WORDS = 3 * STORE_DEPTH;
 
   // --------------------------------------------------------------------------
   // Modular comparison
@@ -62,11 +68,69 @@ module djd_traceback
     return left;
   endfunction
 
-  // Diagonal numbers wrap at 256, and every span compared is under 128.
-  function automatic logic below(logic [7:0] diagonal, logic [7:0] limit);
-    logic [7:0] difference;
+  // Diagonal numbers wrap at 512, and every span compared is under 256.
+  function automatic logic below(logic [NUMBER_W-1:0] diagonal, logic [NUMBER_W-1:0] limit);
+    logic [NUMBER_W-1:0] difference;
     difference = diagonal - limit;
-    return difference[7];
+    return difference[NUMBER_W-1];
+  endfunction
+
+  // Store index arithmetic modulo the store depth
+  function automatic logic [STORE_INDEX_W-1:0] store_back(logic [STORE_INDEX_W-1:0] store, int count);
+    if (store >= STORE_INDEX_W'(count)) begin
+      return store - STORE_INDEX_W'(count);
+    end
+    return store + STORE_INDEX_W'(STORE_DEPTH - count);
+  endfunction
+
+  function automatic logic [8:0] word_back(logic [8:0] word, int count);
+    if (word >= 9'(count)) begin
+      return word - 9'(count);
+    end
+    return word + 9'(STORE_WORDS - count);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Store word layout
+  // --------------------------------------------------------------------------
+
+  // Band position p lies in tile p div 3 as local cell p mod 3. The tile's
+  // group holds tiles 2g, 2g+1, 10-2g and 11-2g in that order, so the cell
+  // is group cell 3q + c for the tile's place q in the list.
+  function automatic logic [5:0] group_cell(logic [5:0] position);
+    int tile;
+    int group;
+    int place;
+    tile = int'(position) / CELLS_PER_TILE;
+    if (tile < TILES / 2) begin
+      group = tile / 2;
+      place = tile % 2;
+    end else begin
+      group = (TILES - 1 - tile) / 2;
+      place = 2 + (tile % 2);
+    end
+    return {2'(group), 4'(3 * place + int'(position) % CELLS_PER_TILE)};
+  endfunction
+
+  // The code of group cell x, state s is entry 48 s[3:2] + 4x + s[1:0] of
+  // the group's 192 codes of the diagonal, and each word holds 64 of them.
+  function automatic logic [1:0] code_word(logic [5:0] position, logic [3:0] state);
+    logic [5:0] member;
+    member = group_cell(position);
+    case (state[3:2])
+      2'd0:    return 2'd0;
+      2'd1:    return (member[3:0] < 4'd4) ? 2'd0 : 2'd1;
+      2'd2:    return (member[3:0] < 4'd8) ? 2'd1 : 2'd2;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] code_slot(logic [5:0] position, logic [3:0] state);
+    logic [5:0] member;
+    logic [7:0] entry;
+    member = group_cell(position);
+    entry = 8'd48 * 8'(state[3:2]) + 8'({member[3:0], 2'b00}) + 8'(state[1:0]);
+    return {member[5:4], entry[5:0]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -133,10 +197,11 @@ module djd_traceback
   // The tiles show diagonal n in slot n+3 and the tree adds five loop cycles,
   // so the band best of n is complete in phase 3 of slot n+4.
   typedef struct packed {
-    logic       run;
-    logic       last;
-    logic       segment_end;
-    logic [7:0] index;
+    logic                     run;
+    logic                     last;
+    logic                     segment_end;
+    logic [NUMBER_W-1:0]      index;
+    logic [STORE_INDEX_W-1:0] store;
   } slot_tag_t;
 
   slot_tag_t slot_history [CAPTURE_AGE];
@@ -151,6 +216,7 @@ module djd_traceback
       slot_history[0].last        <= slot_last;
       slot_history[0].segment_end <= slot_segment_end;
       slot_history[0].index       <= slot_index;
+      slot_history[0].store       <= slot_store;
       for (int age = 1; age < CAPTURE_AGE; age++) begin
         slot_history[age] <= slot_history[age-1];
       end
@@ -162,11 +228,12 @@ module djd_traceback
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    candidate_t start;
-    logic [7:0] diagonal;
-    logic [7:0] first;
-    logic [7:0] last;
-    logic       final_trace;
+    candidate_t               start;
+    logic [NUMBER_W-1:0]      diagonal;
+    logic [STORE_INDEX_W-1:0] store;
+    logic [NUMBER_W-1:0]      first;
+    logic [NUMBER_W-1:0]      last;
+    logic                     final_trace;
   } request_t;
 
   slot_tag_t  ending;
@@ -174,7 +241,7 @@ module djd_traceback
   request_t   request;
   logic       request_pending;
   logic       request_unit;
-  logic [7:0] emitted_to;
+  logic [NUMBER_W-1:0] emitted_to;
   logic       dispatch;
   logic       unit_idle [UNITS];
 
@@ -187,8 +254,8 @@ module djd_traceback
   assign request_blocked = request_pending & ~unit_idle[request_unit];
   assign next_unit_busy  = ~unit_idle[request_unit ^ request_pending];
 
-  // A segment trace emits the 32 diagonals after the last one emitted, and
-  // the final trace everything up to D.
+  // A segment trace emits the SEGMENT diagonals after the last one emitted,
+  // and the final trace everything up to D.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
@@ -197,7 +264,7 @@ module djd_traceback
     end else begin
       if (capture) begin
         request_pending <= 1'b1;
-        emitted_to      <= ending.last ? ending.index + 8'd1 : emitted_to + 8'(SEGMENT);
+        emitted_to      <= ending.last ? ending.index + NUMBER_W'(1) : emitted_to + NUMBER_W'(SEGMENT);
       end else if (dispatch) begin
         request_pending <= 1'b0;
       end
@@ -211,8 +278,9 @@ module djd_traceback
     if (capture) begin
       request.start       <= band_best;
       request.diagonal    <= ending.index;
+      request.store       <= ending.store;
       request.first       <= emitted_to;
-      request.last        <= ending.last ? ending.index : emitted_to + 8'(SEGMENT - 1);
+      request.last        <= ending.last ? ending.index : emitted_to + NUMBER_W'(SEGMENT - 1);
       request.final_trace <= ending.last;
     end
   end
@@ -230,12 +298,14 @@ module djd_traceback
     UNIT_DONE   = 3'd5
   } unit_state_t;
 
-  unit_state_t        unit_state    [UNITS];
-  logic [7:0]         cell_index    [UNITS];
-  logic [5:0]         cell_position [UNITS];
-  logic [3:0]         cell_state    [UNITS];
-  logic [7:0]         first_index   [UNITS];
-  logic [7:0]         last_index    [UNITS];
+  unit_state_t              unit_state    [UNITS];
+  logic [NUMBER_W-1:0]      cell_index    [UNITS];
+  logic [STORE_INDEX_W-1:0] cell_store    [UNITS];
+  logic [8:0]               cell_word     [UNITS];
+  logic [5:0]               cell_position [UNITS];
+  logic [3:0]               cell_state    [UNITS];
+  logic [NUMBER_W-1:0]      first_index   [UNITS];
+  logic [NUMBER_W-1:0]      last_index    [UNITS];
   logic               final_trace   [UNITS];
   logic [15:0]        trace_score   [UNITS];
   logic [2:0]         code          [UNITS];
@@ -251,19 +321,27 @@ module djd_traceback
   // Code and shift selection
   // --------------------------------------------------------------------------
 
-  // At most one unit reads in a cycle, so one code select serves both.
+  // At most one unit reads in a cycle, so one code select serves both. The
+  // code's place in the word is registered in the read cycle.
+  logic       read_unit;
   logic       select_unit;
   logic [7:0] code_select;
   logic [2:0] code_read;
 
+  assign read_unit   = (unit_state[1] == UNIT_READ);
   assign select_unit = (unit_state[1] == UNIT_SELECT);
-  assign code_select = {cell_position[select_unit], cell_state[select_unit][1:0]};
+
+  always_ff @(posedge clk) begin
+    code_select <= code_slot(cell_position[read_unit], cell_state[read_unit]);
+  end
 
   always_comb begin
     code_read = '0;
-    for (int entry = 0; entry < 4 * BAND; entry++) begin
-      if (code_select == 8'(entry)) begin
-        code_read = read_data[3*entry+:3];
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int entry = 0; entry < WORD_CODES; entry++) begin
+        if (code_select == {2'(group), 6'(entry)}) begin
+          code_read = read_data[CODE_W*(WORD_CODES*group+entry)+:CODE_W];
+        end
       end
     end
   end
@@ -279,7 +357,9 @@ module djd_traceback
   logic       push_newer    [UNITS];
   logic       push_older    [UNITS];
   logic       step_go       [UNITS];
-  logic [7:0] next_index    [UNITS];
+  logic [NUMBER_W-1:0]      next_index    [UNITS];
+  logic [STORE_INDEX_W-1:0] next_store    [UNITS];
+  logic [8:0]               next_word     [UNITS];
   logic [5:0] next_position [UNITS];
   logic [3:0] next_state    [UNITS];
 
@@ -287,7 +367,9 @@ module djd_traceback
     for (int unit = 0; unit < UNITS; unit++) begin
       joint_step[unit]  = (code[unit] <= 3'd4);
       origin_step[unit] = (code[unit] == 3'd7);
-      next_index[unit]  = cell_index[unit] - (joint_step[unit] ? 8'd2 : 8'd1);
+      next_index[unit]  = cell_index[unit] - (joint_step[unit] ? NUMBER_W'(2) : NUMBER_W'(1));
+      next_store[unit]  = joint_step[unit] ? store_back(cell_store[unit], 2) : store_back(cell_store[unit], 1);
+      next_word[unit]   = joint_step[unit] ? word_back(cell_word[unit], 6) : word_back(cell_word[unit], 3);
       step_stops[unit]  = origin_step[unit] | below(next_index[unit], first_index[unit]);
       step_emits[unit]  = ~below(last_index[unit], cell_index[unit]);
       push_newer[unit]  = step_emits[unit] & (code[unit] != 3'd0) & (joint_step[unit] | origin_step[unit]);
@@ -317,34 +399,30 @@ module djd_traceback
   // --------------------------------------------------------------------------
 
   // Unit 0 owns the cycles of phases 0 and 1, unit 1 those of phases 2 and
-  // 3. In each, only the bank that the writer leaves free can be read: bank 1
-  // in even phases and bank 0 in odd ones.
+  // 3. A unit reads only a bank that the writer leaves free in that cycle.
+  // The writer writes word w of a diagonal in phase w + 3 and nothing in
+  // phase 2, so each unit finds either bank free in one of its two cycles.
   logic [1:0] owner_phase;
   logic       owner;
-  logic       free_bank;
-  logic       want        [UNITS];
-  logic       want_bank   [UNITS];
-  logic [7:0] want_index  [UNITS];
-  logic [3:0] want_state  [UNITS];
-  logic       issue       [UNITS];
+  logic       want         [UNITS];
+  logic [8:0] want_word    [UNITS];
+  logic       want_bank    [UNITS];
+  logic       issue        [UNITS];
 
   assign owner_phase = phase + 2'd1;
   assign owner       = owner_phase[1];
-  assign free_bank   = ~owner_phase[0];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       if (unit_state[unit] == UNIT_STEP) begin
-        want[unit]       = step_go[unit] & ~step_stops[unit];
-        want_index[unit] = next_index[unit];
-        want_state[unit] = next_state[unit];
+        want[unit]      = step_go[unit] & ~step_stops[unit];
+        want_word[unit] = next_word[unit] + 9'(code_word(next_position[unit], next_state[unit]));
       end else begin
-        want[unit]       = (unit_state[unit] == UNIT_WAIT);
-        want_index[unit] = cell_index[unit];
-        want_state[unit] = cell_state[unit];
+        want[unit]      = (unit_state[unit] == UNIT_WAIT);
+        want_word[unit] = cell_word[unit] + 9'(code_word(cell_position[unit], cell_state[unit]));
       end
-      want_bank[unit] = want_state[unit][2];
-      issue[unit]     = want[unit] & (owner == unit[0]) & (want_bank[unit] == free_bank);
+      want_bank[unit] = want_word[unit][0];
+      issue[unit]     = want[unit] & (owner == unit[0]) & ~(write_next & (write_next_bank == want_bank[unit]));
     end
   end
 
@@ -356,7 +434,7 @@ module djd_traceback
     end else begin
       read_enable  <= issue[owner];
       read_bank    <= want_bank[owner];
-      read_address <= {want_index[owner][6:0], want_state[owner][3]};
+      read_address <= want_word[owner][8:1];
     end
   end
 
@@ -375,6 +453,8 @@ module djd_traceback
       for (int unit = 0; unit < UNITS; unit++) begin
         unit_state[unit]    <= UNIT_IDLE;
         cell_index[unit]    <= '0;
+        cell_store[unit]    <= '0;
+        cell_word[unit]     <= '0;
         cell_position[unit] <= '0;
         cell_state[unit]    <= '0;
         first_index[unit]   <= '0;
@@ -391,6 +471,8 @@ module djd_traceback
           UNIT_IDLE: begin
             if (dispatch && request_unit == unit[0]) begin
               cell_index[unit]    <= request.diagonal;
+              cell_store[unit]    <= request.store;
+              cell_word[unit]     <= 9'(request.store) + 9'({request.store, 1'b0});
               cell_position[unit] <= request.start.position;
               cell_state[unit]    <= request.start.state;
               first_index[unit]   <= request.first;
@@ -410,13 +492,15 @@ module djd_traceback
           end
           UNIT_SELECT: begin
             code[unit]        <= (cell_position[unit] < 6'(BAND)) ? code_read : 3'd0;
-            shift_newer[unit] <= shift_history[7'(cell_index[unit] - 8'd1)];
-            shift_older[unit] <= shift_history[7'(cell_index[unit] - 8'd2)];
+            shift_newer[unit] <= shift_history[store_back(cell_store[unit], 1)];
+            shift_older[unit] <= shift_history[store_back(cell_store[unit], 2)];
             unit_state[unit]  <= UNIT_STEP;
           end
           UNIT_STEP: begin
             if (step_go[unit]) begin
               cell_index[unit]    <= next_index[unit];
+              cell_store[unit]    <= next_store[unit];
+              cell_word[unit]     <= next_word[unit];
               cell_position[unit] <= next_position[unit];
               cell_state[unit]    <= next_state[unit];
               if (step_stops[unit]) begin
@@ -539,13 +623,13 @@ module djd_traceback
   // --------------------------------------------------------------------------
 
   // The run slot of diagonal m is held while a trace in progress or waiting
-  // still needs diagonal m - 128, which that slot's shift would overwrite.
+  // still needs diagonal m - 170, which that slot's shift would overwrite.
   logic unit_needs [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       unit_needs[unit] = (unit_state[unit] != UNIT_IDLE) & (unit_state[unit] != UNIT_DONE)
-                       & ~below(next_diagonal - 8'd128, first_index[unit]);
+                       & ~below(next_diagonal - NUMBER_W'(STORE_DEPTH), first_index[unit]);
     end
   end
 
@@ -554,7 +638,7 @@ module djd_traceback
       store_hold <= 1'b0;
     end else begin
       store_hold <= unit_needs[0] | unit_needs[1]
-                  | (request_pending & ~below(next_diagonal - 8'd128, request.first));
+                  | (request_pending & ~below(next_diagonal - NUMBER_W'(STORE_DEPTH), request.first));
     end
   end
 
