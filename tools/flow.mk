@@ -103,11 +103,19 @@ level-synth: $(NETLIST)
 
 # The flow takes the netlist and the constraints as they are. Its make gets
 # -o for both, or it would synthesize again with its own script.
+#
+# The flow's make also takes the dates of the macro views (LEF and Liberty)
+# as inputs of synthesis, floorplan and placement. A view written again
+# with the same contents would then take the level back to 1_synth.odb
+# while its later stages stayed, so the project's own views get -o as well
+# and their contents are held by the macros stamp below.
+MACRO_VIEWS = $(filter-out $(FLOW_HOME)/%,$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(LEVEL)/config.mk WORK_HOME=$(OUT)/orfs \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
        SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(MACRO_VIEWS))
 
 # Copies change only when their contents do. The flow's make then sees no
 # change through -o, so every stage after them is removed here.
@@ -129,6 +137,20 @@ $(STAMPS)/route: FORCE
 	$(call stamp,$(ROUTE_INPUTS),,rm -f $(RESULTS)/[4-6]_*;)
 
 LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan
+
+# Macro views by contents, every corner's Liberty included
+MACRO_VIEW_FILES = $(filter-out $(FLOW_HOME)/%,$(MACRO_VIEWS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+# With -o the flow's make passes over a missing view, so it is caught here.
+ifneq ($(MACRO_VIEW_FILES),)
+$(STAMPS)/macros: FORCE
+	@for view in $(sort $(MACRO_VIEW_FILES)); do \
+	  test -s $$view || { echo "$(LEVEL): macro view $$view is missing"; exit 1; }; \
+	done
+	$(call stamp,$(sort $(MACRO_VIEW_FILES)),,rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*;)
+
+LAYOUT_INPUTS += $(STAMPS)/macros
+endif
 
 .PHONY: level-floorplan level-place level-groute level-route level-early
 level-floorplan: $(LAYOUT_INPUTS)
@@ -172,14 +194,46 @@ level-route: level-place $(STAMPS)/route
 TYPICAL_LIB_FILES ?= $(foreach vt,$(ASAP7_USE_VT),$(foreach kind,AO INVBUF OA SEQ SIMPLE,$(wildcard \
                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_*.lib*)))
 
-.PHONY: level-views
-level-views: level-route
+VIEWS        := $(addprefix $(OUT)/views/$(DESIGN_NAME),.lef .gds _slow.lib _fast.lib _typical.lib)
+VIEW_INPUTS   = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds \
+                flow/common/views.tcl flow/$(LEVEL)/config.mk $(SDC_INPUTS)
+VIEW_SETTINGS = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+
+# Routed level and view settings by contents
+$(STAMPS)/views: level-route FORCE
+	$(call stamp,$(VIEW_INPUTS),$(VIEW_SETTINGS))
+
+# The views are written into a folder of their own, and a view replaces
+# the one in views/ only where its contents differ, so that their dates
+# move only with their contents. A missing view, or a routed database
+# newer than the last pass, writes them all, so that the written stamp is
+# newer than the database, which the hand-off checks.
+VIEWS_STALE = $(filter-out $(wildcard $(VIEWS)),$(VIEWS)) \
+              $(shell test $(RESULTS)/6_final.odb -nt $(STAMPS)/views-written && echo database)
+
+$(STAMPS)/views-written: $(STAMPS)/views $(if $(strip $(VIEWS_STALE)),FORCE)
+	@rm -rf $(OUT)/views.new
 	@for corner in slow fast typical; do \
-	  VIEW_OUT=$(OUT)/views $(ORFS) run RUN_SCRIPT=flow/common/views.tcl CORNERS=$$corner \
+	  VIEW_OUT=$(OUT)/views.new $(ORFS) run RUN_SCRIPT=flow/common/views.tcl CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
 	    RUN_LOG_NAME_STEM=7_views_$$corner > /dev/null || exit 1; \
 	done
-	@ls $(OUT)/views
+	@mkdir -p $(OUT)/views
+	@for view in $(notdir $(VIEWS)); do \
+	  test -s $(OUT)/views.new/$$view || { echo "$(LEVEL): no $$view written"; exit 1; }; \
+	  if cmp -s $(OUT)/views.new/$$view $(OUT)/views/$$view; then \
+	    echo "$(LEVEL): $$view unchanged"; \
+	  else \
+	    mv -f $(OUT)/views.new/$$view $(OUT)/views/$$view; \
+	    echo "$(LEVEL): $$view written"; \
+	  fi; \
+	done
+	@rm -rf $(OUT)/views.new
+	@touch $@
+
+.PHONY: level-views
+level-views: $(STAMPS)/views-written
+	@ls -l --time-style=+'%Y-%m-%d %H:%M:%S' $(VIEWS)
 
 # Sign-off reads the constraints as a whole run does, without the settings
 # that the flow exports for its own repair.

@@ -46,11 +46,14 @@ handoff_commit = $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porce
 # ----------------------------------------------------------------------------
 
 # Both layouts are brought up to date first. The tile's views are the ones
-# that the top was built with, so they are taken as they are, and must be
-# newer than the tile's routed database.
+# that the top was built with, so they are taken as they are, and must have
+# been written after the tile's routed database. A view keeps its date when
+# a new run gives the same file, so the time of that run is read from the
+# tile's views-written stamp.
 .PHONY: handoff handoff-views
 handoff: route-djd_tile route-djd_decoder
-	@if [ $(TILE_FINAL)/6_final.odb -nt $(TILE_VIEW)/djd_tile.lef ]; then \
+	@if [ ! -f $(BUILD)/djd_tile/stamps/views-written ] || \
+	    [ $(TILE_FINAL)/6_final.odb -nt $(BUILD)/djd_tile/stamps/views-written ]; then \
 	  echo "handoff: the tile's views are older than its layout, so run make views-djd_tile"; \
 	  exit 1; \
 	fi
