@@ -135,8 +135,9 @@ check-bumps:
 	python3 scripts/bump_sources.py --check signoff/djd_decoder.toml
 
 .PHONY: check-model check-model-sequence
-# The sequence-derived workload runs 200 reads here and all 2,000 in
-# check-model-sequence, which sign-off runs.
+# The sequence-derived workload runs 200 reads here. check-model-sequence,
+# which sign-off runs, builds the model once and runs 2,000 reads on each of
+# seeds 1 to 5 side by side, with a log for each seed in build/model.
 check-model:
 	bash model/run_check.sh ties
 	bash model/run_check.sh inband
@@ -144,7 +145,7 @@ check-model:
 	bash model/run_check.sh sequence 2 +sequence_reads=200
 
 check-model-sequence:
-	bash model/run_check.sh sequence 1
+	bash model/run_sequence.sh 2000 1 2 3 4 5
 
 .PHONY: bench
 bench:
@@ -163,9 +164,12 @@ check-selftest:
 	  FANOUT_TOP=djd_tile FANOUT_PATTERNS=flow/djd_tile/fanout.patterns FANOUT_LIMIT=3 \
 	  sta -exit scripts/check_fanout.tcl > $(BUILD)/checks/fanout_selftest.log 2>&1
 	scripts/check_floorplan_selftest.sh
-	$(MAKE) clock-report-selftest flat-timing-selftest vt-share-selftest
+	$(MAKE) clock-report-selftest flat-timing-selftest vt-share-selftest layout-once-selftest
 	! python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad.toml
 	! bash model/run_check.sh sequence 1 +sequence_reads=20 +true_margin=0
+	mkdir -p build/model
+	! bash model/run_sequence.sh 20 1 2 +true_margin=0 > build/model/sequence_selftest.log
+	grep -q '^total .* [1-9][0-9]* differ  0 of 2 seeds pass' build/model/sequence_selftest.log
 	$(MAKE) handoff-selftest
 
 # ----------------------------------------------------------------------------
@@ -220,18 +224,61 @@ SIGNOFF_STEPS = signoff-djd_tile signoff-djd_decoder check-model check-model-seq
                 check-fanout-routed-djd_tile check-fanout-routed-djd_decoder \
                 $(addprefix check-flat-,$(FLAT_RUNS)) check-scan-djd_tile check-scan-djd_decoder \
                 check-fourstate check-vt equiv-routed-djd_tile equiv-routed-djd_decoder \
-                clock-report
+                clock-report check-layout-once
 
 signoff:
 	$(MAKE) route-djd_tile views-djd_tile
 	$(MAKE) route-djd_decoder
 	@failed=""; \
+	echo "signoff: layout-record"; \
+	$(MAKE) --no-print-directory layout-record || failed=" layout-record"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Each level is laid out once in a run. The hash and date of every layout
+# result and tile view are recorded once both levels are routed, and the
+# last step finds them unchanged, with the stage results in stage order.
+LAYOUT_RECORD = $(BUILD)/checks/layout_once.record
+LAYOUT_LEVELS = --level djd_tile $(TILE_FINAL) $(TILE_VIEW) --level djd_decoder $(TOP_FINAL)
+
+.PHONY: layout-record check-layout-once layout-once-selftest
+layout-record:
+	python3 scripts/check_layout_once.py record $(LAYOUT_RECORD) $(LAYOUT_LEVELS)
+
+check-layout-once:
+	python3 scripts/check_layout_once.py check $(LAYOUT_RECORD) $(LAYOUT_LEVELS)
+
+# The check fails on a small results folder once a stage result is written
+# again and once a view changes.
+LAYOUT_SELFTEST = $(BUILD)/checks/layout_once_selftest
+LAYOUT_SELFTEST_RUN = python3 scripts/check_layout_once.py check $(LAYOUT_SELFTEST)/record \
+                      --level stages $(LAYOUT_SELFTEST)/results $(LAYOUT_SELFTEST)/views
+layout-once-selftest:
+	rm -rf $(LAYOUT_SELFTEST)
+	mkdir -p $(LAYOUT_SELFTEST)/results $(LAYOUT_SELFTEST)/views
+	minute=0; for file in 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb \
+	  6_final.odb 6_final.gds; do \
+	  minute=$$((minute + 1)); echo $$file > $(LAYOUT_SELFTEST)/results/$$file; \
+	  touch -d @$$((1700000000 + 60 * minute)) $(LAYOUT_SELFTEST)/results/$$file; \
+	done
+	echo view > $(LAYOUT_SELFTEST)/views/block.lef
+	python3 scripts/check_layout_once.py record $(LAYOUT_SELFTEST)/record \
+	  --level stages $(LAYOUT_SELFTEST)/results $(LAYOUT_SELFTEST)/views > $(LAYOUT_SELFTEST)/record.log
+	$(LAYOUT_SELFTEST_RUN) > $(LAYOUT_SELFTEST)/same.log
+	touch $(LAYOUT_SELFTEST)/results/3_place.odb
+	! $(LAYOUT_SELFTEST_RUN) > $(LAYOUT_SELFTEST)/touched.log
+	grep -q '3_place.odb was written again' $(LAYOUT_SELFTEST)/touched.log
+	grep -q '4_cts.odb .* is older than 3_place.odb' $(LAYOUT_SELFTEST)/touched.log
+	touch -d @$$((1700000000 + 180)) $(LAYOUT_SELFTEST)/results/3_place.odb
+	echo other >> $(LAYOUT_SELFTEST)/views/block.lef
+	! $(LAYOUT_SELFTEST_RUN) > $(LAYOUT_SELFTEST)/changed.log
+	grep -q 'block.lef changed' $(LAYOUT_SELFTEST)/changed.log
+	grep -c '^error:' $(LAYOUT_SELFTEST)/changed.log | grep -qx 1
+	cat $(LAYOUT_SELFTEST)/touched.log $(LAYOUT_SELFTEST)/changed.log
 
 # ----------------------------------------------------------------------------
 # Scan shift, four-state and threshold checks
