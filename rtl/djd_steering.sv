@@ -185,8 +185,12 @@ module djd_steering
   // Shift decision
   // --------------------------------------------------------------------------
 
+  localparam int RECORDS        = 8;
+  localparam int RECORD_ENTRIES = (STORE_DEPTH + RECORDS - 1) / RECORDS;
+
   logic shift_next;
-  logic shift_copy [2];
+  logic shift_copy   [2];
+  logic shift_record [RECORDS];
 
   always_comb begin
     if (!slot_run || diagonal < 17'd2) begin
@@ -207,10 +211,16 @@ module djd_steering
       shift_copy[0] <= 1'b0;
       shift_copy[1] <= 1'b0;
       shift_local   <= 1'b0;
+      for (int copy = 0; copy < RECORDS; copy++) begin
+        shift_record[copy] <= 1'b0;
+      end
     end else if (phase == 2'd1) begin
       shift_copy[0] <= shift_next;
       shift_copy[1] <= shift_next;
       shift_local   <= shift_next;
+      for (int copy = 0; copy < RECORDS; copy++) begin
+        shift_record[copy] <= shift_next;
+      end
     end
   end
 
@@ -237,14 +247,19 @@ module djd_steering
   // --------------------------------------------------------------------------
 
   // Entry n mod 170 holds sh(n) for the last 170 diagonals, so a trace can
-  // look up any diagonal that the store still holds.
+  // look up any diagonal that the store still holds. Each copy of the shift
+  // writes 22 entries, to stay within 24 loads.
   logic [STORE_DEPTH-1:0] history;
 
   always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
       history <= '0;
     end else if (slot_run && phase == 2'd3) begin
-      history[slot_index] <= shift_local;
+      for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+        if (slot_index == STORE_INDEX_W'(entry)) begin
+          history[entry] <= shift_record[entry / RECORD_ENTRIES];
+        end
+      end
     end
   end
 
