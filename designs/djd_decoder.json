@@ -61,15 +61,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=short,origin",
+      "+test=random +seed=2 +scan_in=toggle",
+      "+test=short,origin,lengths",
       "+test=long",
       "+test=stall",
       "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=commit",
+      "+test=reset_ahb,commit",
       "+test=wrap",
       "+test=review,seam",
+      "+test=bank",
       "+test=sequence"
     ]
   },

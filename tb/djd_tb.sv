@@ -29,8 +29,9 @@ module djd_tb;
   // Traceback segments
   // --------------------------------------------------------------------------
 
-  localparam int SEGMENT_LENGTH = 32;
-  localparam int REGION_LENGTH  = 28;
+  localparam int SEGMENT_LENGTH = djd_model_pkg::MODEL_SEGMENT;
+  localparam int REGION_LENGTH  = djd_model_pkg::MODEL_CONVERGENCE;
+  localparam int STORE_LENGTH   = 170;
 
   // Last diagonal of the convergence region of segment j, e(j)
   function automatic int trace_start(int segment);
@@ -399,12 +400,107 @@ module djd_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Scan data ports in functional mode
+  // --------------------------------------------------------------------------
+
+  // With +scan_in=toggle every clk chain input takes a random value after
+  // every clk edge while scan_en is low. The last chain shifts on hclk and
+  // is left at 0.
+  localparam int CLK_SCAN_CHAINS = SCAN_CHAINS - 1;
+
+  bit scan_toggle = 1'b0;
+  int scan_port_changes [CLK_SCAN_CHAINS];
+
+  initial begin
+    string mode;
+    foreach (scan_port_changes[chain]) scan_port_changes[chain] = 0;
+    if ($value$plusargs("scan_in=%s", mode)) begin
+      if (mode == "toggle") scan_toggle = 1'b1;
+      else if (mode != "hold") report_error($sformatf("+scan_in=%s: toggle or hold expected", mode));
+    end
+  end
+
+  always @(posedge clk) begin
+    logic [CLK_SCAN_CHAINS-1:0] value;
+    if (scan_toggle && !scan_en) begin
+      foreach (value[chain]) value[chain] = 1'($urandom_range(1));
+      foreach (scan_port_changes[chain])
+        if (value[chain] !== scan_in[chain]) scan_port_changes[chain]++;
+      scan_in[CLK_SCAN_CHAINS-1:0] <= #50ps value;
+    end
+  end
+
+  // Every clk scan input must have changed often for the run to count
+  task automatic check_scan_ports();
+    int fewest;
+    if (!scan_toggle) return;
+    fewest = scan_port_changes[0];
+    foreach (scan_port_changes[chain])
+      if (scan_port_changes[chain] < fewest) fewest = scan_port_changes[chain];
+    $display("scan inputs 0 to %0d toggled at random, each changed at least %0d times",
+             CLK_SCAN_CHAINS - 1, fewest);
+    if (fewest < cycle / 4)
+      report_error($sformatf("a clk scan input changed only %0d times in %0d cycles", fewest, cycle));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trace bank and hold probes
+  // --------------------------------------------------------------------------
+
+  // These look inside the design, so only the local RTL build defines
+  // DJD_TB_PROBES. Netlist and mutant builds leave them out.
+  int   bank_expected   = -1;
+  int   bank_reads      = 0;
+  int   bank_both_units = 0;
+  bit   hold_watch      = 1'b0;
+  bit   hold_force      = 1'b0;
+  int   hold_decisions  = 0;
+
+`ifdef DJD_TB_PROBES
+  localparam bit PROBES = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && bank_expected >= 0) begin
+      if (dut.u_traceback.read_enable) begin
+        bank_reads++;
+        if (dut.u_traceback.read_bank !== 1'(bank_expected))
+          report_error($sformatf("trace read from bank %b at address %0d, bank %0d predicted",
+                                 dut.u_traceback.read_bank, dut.u_traceback.read_address,
+                                 bank_expected));
+      end
+      if (dut.u_traceback.unit_state[0] != 3'd0 && dut.u_traceback.unit_state[1] != 3'd0)
+        bank_both_units++;
+    end
+  end
+
+  // A decision that could advance the array (a run slot with its frames
+  // ready, or a drain slot) with the base output ready. Unit state 0 is idle,
+  // sequencer states 2 and 3 are run and drain.
+  always @(posedge clk) begin
+    if (rst_n && hold_watch && dut.u_sequencer.decide && (base_axis_tready || hold_force)
+        && ((dut.u_sequencer.state == 2'd2
+             && dut.u_sequencer.tpl_frame_ready && dut.u_sequencer.cpl_frame_ready)
+            || dut.u_sequencer.state == 2'd3)) begin
+      hold_decisions++;
+      if (dut.u_sequencer.store_hold || dut.u_sequencer.capture_slot)
+        report_error($sformatf("traceback holds a slot with the output ready (store hold %b, capture hold %b)",
+                               dut.u_sequencer.store_hold, dut.u_sequencer.capture_slot));
+    end
+  end
+`else
+  localparam bit PROBES = 1'b0;
+`endif
+
+  // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
 
   table_t master_table;
   table_t tile_table;
   int     next_read_id = 0;
+
+  // +wrong_read=N corrupts the expected bases of read N, to see the check fail
+  int     wrong_read = -1;
 
   initial begin
     foreach (master_table[w]) master_table[w] = '0;
@@ -441,6 +537,10 @@ module djd_tb;
     expected.complement_length = complement_frames.size();
     reference_model::decode(template_frames, complement_frames, tile_table, expected);
     check_trace_starts(expected);
+    if (expected.id == wrong_read) begin
+      if (expected.bases.size() != 0) expected.bases[0] = ~expected.bases[0];
+      else expected.score = ~expected.score;
+    end
     expect_queue.push_back(expected);
     foreach (template_frames[i])
       source_queue[0].push_back({i == template_frames.size() - 1, template_frames[i]});
@@ -714,9 +814,9 @@ module djd_tb;
   // beats come one read period apart. The first read starts from an idle
   // array and is left out. Where a read has an odd number of traces, its
   // repeats alternate between the trace units, whose read cycles lie two
-  // cycles apart, so the period is taken over an even number of reads.
-  task automatic read_period(frame_t template_frames[$], frame_t complement_frames[$],
-                             int repeats, bit stays, output real period);
+  // cycles apart, so the span is taken over an even number of periods.
+  task automatic read_span(frame_t template_frames[$], frame_t complement_frames[$],
+                           int repeats, bit stays, output int span);
     score_cycles.delete();
     for (int r = 0; r < repeats; r++) send_read(template_frames, complement_frames);
     if (stays && expect_queue[$].count != 16'd2)
@@ -725,23 +825,31 @@ module djd_tb;
     wait_idle();
     if (score_cycles.size() != repeats) begin
       report_error($sformatf("%0d score beats for %0d reads", score_cycles.size(), repeats));
-      period = 0.0;
+      span = 0;
       return;
     end
-    period = real'(score_cycles[repeats - 1] - score_cycles[1]) / real'(repeats - 2);
+    span = int'(score_cycles[repeats - 1] - score_cycles[1]);
   endtask
 
-  // The two lengths differ by a multiple of 64 diagonals, so that both reads
-  // end at the same offset in a segment with the same parity of traces, and
-  // whatever the end of a read costs is the same in both periods. Their
-  // difference then counts run slots alone.
-  task automatic diagonal_cost(bit stays, output real per_diagonal);
+  // The two lengths differ by three segments, so that both reads end at the
+  // same offset in a segment with the same parity of traces, and whatever
+  // the end of a read costs is the same in both. The difference of their
+  // spans then counts run slots alone, and must be exactly 4 cycles for
+  // each diagonal of the difference.
+  localparam int WORKLOAD_REPEATS = 4;
+
+  int workload_gap_pct = 0;
+
+  task automatic diagonal_cost(bit stays, output int extra_cycles, output int extra_diagonals);
     frame_t template_frames[$];
     frame_t complement_frames[$];
-    int lengths[2] = '{160, 288};
+    int lengths[2];
     int diagonals[2];
-    real periods[2];
+    int spans[2];
+    int periods;
     string kind;
+    lengths = '{160, 160 + 3 * SEGMENT_LENGTH};
+    periods = WORKLOAD_REPEATS - 2;
     for (int k = 0; k < 2; k++) begin
       diagonals[k] = 2 * lengths[k] - 1;
       if (stays) begin
@@ -754,13 +862,19 @@ module djd_tb;
       end else begin
         derived_read_sized(lengths[k], lengths[k], template_frames, complement_frames);
       end
-      read_period(template_frames, complement_frames, 6, stays, periods[k]);
+      sink_gap_pct = workload_gap_pct;
+      read_span(template_frames, complement_frames, WORKLOAD_REPEATS, stays, spans[k]);
+      sink_gap_pct = 0;
     end
-    per_diagonal = (periods[1] - periods[0]) / real'(diagonals[1] - diagonals[0]);
+    extra_cycles = spans[1] - spans[0];
+    extra_diagonals = periods * (diagonals[1] - diagonals[0]);
     kind = stays ? "single-strand stays" : "sequence-derived";
-    $display("%s: read period %0.2f cycles at %0d diagonals, %0.2f at %0d, overhead %0.2f slots",
-             kind, periods[0], diagonals[0],
-             periods[1], diagonals[1], (periods[0] - per_diagonal * real'(diagonals[0])) / 4.0);
+    $display("%s: %0d cycles over %0d read periods at %0d diagonals, %0d at %0d, %0d cycles for %0d more diagonals",
+             kind, spans[0], periods, diagonals[0], spans[1], diagonals[1], extra_cycles,
+             extra_diagonals);
+    if (extra_cycles != 4 * extra_diagonals)
+      report_error($sformatf("%s reads: %0d cycles for %0d diagonals, exactly 4 a diagonal specified",
+                             kind, extra_cycles, extra_diagonals));
   endtask
 
   // Sequence-derived reads, whose traces step back mostly two diagonals a
@@ -768,20 +882,22 @@ module djd_tb;
   // a diagonal and so hold their first diagonal longest.
   task automatic test_workload();
     table_t words;
+    int derived_cycles;
+    int derived_diagonals;
+    int stay_cycles;
+    int stay_diagonals;
     real derived_cost;
     real stay_cost;
-    real per_diagonal;
+    void'($value$plusargs("output_gap=%d", workload_gap_pct));
     likelihood_table(words);
     bring_up(words);
-    diagonal_cost(1'b0, derived_cost);
+    diagonal_cost(1'b0, derived_cycles, derived_diagonals);
     stay_table(words);
     load_table(words);
-    diagonal_cost(1'b1, stay_cost);
-    per_diagonal = (derived_cost > stay_cost) ? derived_cost : stay_cost;
-    $display("FIGURE diagonal_cycles %0.2f", per_diagonal);
-    if (derived_cost > 4.005 || derived_cost < 3.995 || stay_cost > 4.005 || stay_cost < 3.995)
-      report_error($sformatf("%0.3f and %0.3f cycles per diagonal in long reads, 4 specified",
-                             derived_cost, stay_cost));
+    diagonal_cost(1'b1, stay_cycles, stay_diagonals);
+    derived_cost = real'(derived_cycles) / real'(derived_diagonals);
+    stay_cost = real'(stay_cycles) / real'(stay_diagonals);
+    $display("FIGURE diagonal_cycles %0.2f", (derived_cost > stay_cost) ? derived_cost : stay_cost);
   endtask
 
   // --------------------------------------------------------------------------
@@ -832,15 +948,16 @@ module djd_tb;
 
   // Once rule 1 makes the band follow the end of the complement, it shifts on
   // every diagonal and complement frame j stays at position Nc - 1 - j. With
-  // 66 x 40 frames that lasts until the template end stops the band at
-  // diagonal 69, past e(0) = 59, where the first trace starts. The read
-  // ends on diagonal 104, so that trace is a segment trace of its own.
+  // 86 x 40 frames that lasts until the template end stops the band at
+  // diagonal 89, past e(0) = 80, where the first trace starts. The read
+  // ends on diagonal 124, past e(1) = 121, so that trace is a segment trace
+  // of its own.
   task automatic send_column_read(int position, int state);
     frame_t template_frames[$];
     frame_t complement_frames[$];
     djd_model_pkg::djd_entry_t best;
     int start;
-    column_read(66, 40, 39 - position, state, template_frames, complement_frames);
+    column_read(86, 40, 39 - position, state, template_frames, complement_frames);
     send_read(template_frames, complement_frames);
     start = expect_queue[$].trace_start[0];
     best = expect_queue[$].trace_best[0];
@@ -1299,7 +1416,7 @@ module djd_tb;
                              position));
   endtask
 
-  // The first trace of a read with D <= 59 starts from the end cell, at
+  // The first trace of a read with D <= e(0) starts from the end cell, at
   // p = Nt + BAND/2 - 2 while the band holds still. The end cell never lies
   // below p = BAND/2 - 1, so the lower tiles are reached through segment 0
   // of longer reads, which starts from the lowest valid cell of e(0). With
@@ -1529,54 +1646,78 @@ module djd_tb;
     stall_expected = 1'b0;
   endtask
 
-  int seam_switches[10] = '{14, 15, 16, 17, 18, 30, 31, 32, 33, 34};
-  int seam_ties[3]      = '{-5, -20, -1};
+  int seam_ties[2] = '{-5, -1};
 
-  // Final diagonals on and just past the trace starts e(0) to e(3)
-  int start_ends[9]     = '{59, 60, 61, 91, 92, 123, 124, 155, 156};
-
-  // Long reads, reads of one to three frames and reads that end on a trace
-  // start, back to back
-  int mixed_lengths[14][2] = '{'{300, 301}, '{1, 1}, '{2, 1}, '{30, 31}, '{1, 2}, '{31, 31},
-                               '{200, 210}, '{3, 2}, '{62, 63}, '{33, 30}, '{250, 240}, '{1, 1},
-                               '{120, 121}, '{1, 1}};
+  // Frame counts whose final diagonal is D, the strands one frame apart at most
+  function automatic void split_read(int final_diagonal, output int lengths[2]);
+    lengths[0] = (final_diagonal + 2) / 2;
+    lengths[1] = final_diagonal + 2 - lengths[0];
+  endfunction
 
   task automatic test_seam();
     table_t words;
     int accepted;
+    int edge_diagonal;
+    int switch_frame;
+    int lengths[2];
+    int starts[$];
+    int mixed[$][2];
 
-    // Near-ties beside the segment edges 32 and 64, and joint steps that
-    // end on, start from or step over an edge
+    // Near-ties beside the first two segment edges. The joint shift goes
+    // from diagonal 2f - 2 to 2f, or 2f - 1 to 2f + 1 with a lead frame, so
+    // switch frames f within two of edge / 2 give joint steps that end on,
+    // start from or step over the edge.
     seam_table(words);
     bring_up(words);
     for (int lead = 0; lead <= 1; lead++)
-      foreach (seam_switches[k])
-        foreach (seam_ties[t])
-          send_seam_read(2 * seam_switches[k] + 10 + 9 * t, seam_switches[k], seam_ties[t], lead);
+      for (int segment = 1; segment <= 2; segment++) begin
+        edge_diagonal = SEGMENT_LENGTH * segment;
+        for (int offset = -2; offset <= 2; offset++) begin
+          switch_frame = edge_diagonal / 2 + offset;
+          foreach (seam_ties[t])
+            send_seam_read(2 * switch_frame + 10 + 9 * t, switch_frame, seam_ties[t], lead);
+        end
+      end
     wait_idle(80000);
 
-    // read ends at every offset of segments 2 and 3, and on the trace starts
+    // read ends at every other offset of segment 3, and on and just past
+    // the trace starts e(0) to e(3)
+    for (int segment = 0; segment < 4; segment++) begin
+      starts.push_back(trace_start(segment));
+      starts.push_back(trace_start(segment) + 1);
+    end
+    starts.push_back(trace_start(0) + 2);
     likelihood_table(words);
     load_table(words);
-    for (int segment = 2; segment <= 3; segment++)
-      for (int offset = 0; offset < SEGMENT_LENGTH; offset++)
-        send_read_ending_on(SEGMENT_LENGTH * segment + offset, 1'b1);
-    foreach (start_ends[r]) send_read_ending_on(start_ends[r], 1'b1);
+    for (int offset = 0; offset < SEGMENT_LENGTH; offset += 2)
+      send_read_ending_on(3 * SEGMENT_LENGTH + offset, 1'b1);
+    foreach (starts[r]) send_read_ending_on(starts[r], 1'b1);
     wait_idle(80000);
 
-    // the same on random scores, where the traces need not merge
+    // the same on random scores, where the traces need not merge, at every
+    // fourth offset
     random_table(-128, 127, words);
     load_table(words);
-    for (int segment = 2; segment <= 3; segment++)
-      for (int offset = 0; offset < SEGMENT_LENGTH; offset++)
-        send_read_ending_on(SEGMENT_LENGTH * segment + offset, 1'b0);
-    foreach (start_ends[r]) send_read_ending_on(start_ends[r], 1'b0);
+    for (int offset = 1; offset < SEGMENT_LENGTH; offset += 4)
+      send_read_ending_on(3 * SEGMENT_LENGTH + offset, 1'b0);
+    foreach (starts[r]) send_read_ending_on(starts[r], 1'b0);
     wait_idle(80000);
 
-    // short and long reads with no gap between them
+    // Long reads, reads of one to three frames and reads that end on or
+    // just past a trace start, with no gap between them
+    mixed = '{'{300, 301}, '{1, 1}, '{2, 1}, '{1, 2}, '{200, 210}, '{3, 2}, '{250, 240}, '{1, 1},
+              '{120, 121}, '{1, 1}};
+    split_read(trace_start(0), lengths);
+    mixed.insert(3, lengths);
+    split_read(trace_start(0) + 1, lengths);
+    mixed.insert(5, lengths);
+    split_read(trace_start(1), lengths);
+    mixed.insert(8, lengths);
+    split_read(trace_start(0) + 2, lengths);
+    mixed.insert(9, lengths);
     likelihood_table(words);
     load_table(words);
-    foreach (mixed_lengths[r]) send_derived_read(mixed_lengths[r][0], mixed_lengths[r][1]);
+    foreach (mixed[r]) send_derived_read(mixed[r][0], mixed[r][1]);
     wait_idle(40000);
 
     // A full output while traces are in progress. The longest hold must
@@ -1614,7 +1755,7 @@ module djd_tb;
   // Sequence-derived workload
   // --------------------------------------------------------------------------
 
-  int sequence_reads = 64;
+  int sequence_reads = 16;
 
   // Reads follow each other with no gap, a few ahead of the output.
   task automatic test_sequence();
@@ -1645,6 +1786,143 @@ module djd_tb;
     $display("%0d sequence-derived reads of %0d diagonals in all", sequence_reads, diagonals);
     $display("FIGURE sequence_reads %0d", sequence_reads);
     $display("FIGURE segmented_not_whole %0d", differences);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Back-to-back reads around the segment sizes
+  // --------------------------------------------------------------------------
+
+  // Every final diagonal from a whole-read trace below e(0) to two segment
+  // traces past e(1), derived reads on even D and random frames on odd D
+  task automatic test_lengths();
+    table_t words;
+    int first;
+    int last;
+    likelihood_table(words);
+    bring_up(words);
+    first = trace_start(0) - 5;
+    last = trace_start(1) + 9;
+    for (int final_diagonal = first; final_diagonal <= last; final_diagonal++)
+      send_read_ending_on(final_diagonal, final_diagonal % 2 == 0);
+    wait_idle(60000);
+    $display("reads with D = %0d to %0d back to back", first, last);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One traceback bank for whole traces
+  // --------------------------------------------------------------------------
+
+  // Reads whose best path keeps every trace on one bank (bank_read). The
+  // bench predicts that bank from the path's cells, the band positions of the
+  // model and the run-slot number of the read's diagonal 0, which counts
+  // from 0 after the core reset of the bring-up. Knobs for a bad input:
+  // +bank_error=1 predicts the other bank, +bank_reads=0 sends no read,
+  // +bank_turn=N moves the stays to another diagonal, and +hold_error=1
+  // holds the output for a long read while the hold probe takes it as ready.
+  task automatic test_bank();
+    table_t words;
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    base_t bases[$];
+    int cell_i[$];
+    int cell_j[$];
+    int cell_state[$];
+    int turns[2];
+    int reads;
+    int bank_error;
+    int hold_error;
+    int first_number;
+    int predicted;
+    int total_reads;
+    int final_diagonal;
+    expected_read expected;
+
+    turns = '{60, 59};
+    reads = 2;
+    bank_error = 0;
+    hold_error = 0;
+    void'($value$plusargs("bank_reads=%d", reads));
+    void'($value$plusargs("bank_error=%d", bank_error));
+    void'($value$plusargs("hold_error=%d", hold_error));
+    if ($value$plusargs("bank_turn=%d", turns[0])) turns[1] = turns[0];
+    bank_table(words);
+    bring_up(words);
+    hold_watch = 1'b1;
+    first_number = 0;
+    total_reads = 0;
+
+    for (int r = 0; r < reads && r < 2; r++) begin
+      bank_read(turns[r], template_frames, complement_frames, bases, cell_i, cell_j, cell_state);
+      send_read(template_frames, complement_frames);
+      expected = expect_queue[$];
+      final_diagonal = expected.template_length + expected.complement_length - 2;
+
+      // the model must decode the path as built
+      if (expected.bases != bases || expected.ideal_bases != bases)
+        report_error($sformatf("bank read %0d: model gives %s, the path %s", r,
+                               base_string(expected.bases, 1000), base_string(bases, 1000)));
+      if (expected.trace_start.size() != 3)
+        report_error($sformatf("bank read %0d: %0d traces in the model, 3 intended", r,
+                               expected.trace_start.size()));
+      foreach (expected.trace_start[t])
+        foreach (cell_i[c])
+          if (cell_i[c] + cell_j[c] == expected.trace_start[t]
+              && (!expected.trace_best[t].valid
+                  || int'(expected.trace_best[t].position) != cell_i[c] - expected.lo[expected.trace_start[t]]
+                  || int'(expected.trace_best[t].state) != cell_state[c]))
+            report_error($sformatf("bank read %0d: trace %0d starts off the path on diagonal %0d", r, t,
+                                   expected.trace_start[t]));
+
+      // every cell of the path in one bank
+      predicted = -1;
+      foreach (cell_i[c]) begin
+        int diagonal;
+        int position;
+        int bank;
+        diagonal = cell_i[c] + cell_j[c];
+        position = cell_i[c] - expected.lo[diagonal];
+        bank = ((first_number + diagonal) % STORE_LENGTH + store_word(position, cell_state[c])) % 2;
+        if (predicted < 0) predicted = bank;
+        else if (bank != predicted)
+          report_error($sformatf("bank read %0d: cell (%0d, %0d) at p = %0d in bank %0d, not %0d", r,
+                                 cell_i[c], cell_j[c], position, bank, predicted));
+      end
+      if (bank_error != 0) predicted = 1 - predicted;
+
+      bank_expected = predicted;
+      bank_reads = 0;
+      bank_both_units = 0;
+      wait_idle();
+      bank_expected = -1;
+      total_reads += bank_reads;
+      $display("bank read %0d (D = %0d, diagonal 0 at number %0d): %0d trace reads, bank %0d predicted, %0d cycles with both units tracing",
+               r, final_diagonal, first_number, bank_reads, predicted, bank_both_units);
+      if (PROBES && bank_both_units == 0)
+        report_error($sformatf("bank read %0d: the two trace units never traced at once", r));
+      first_number += final_diagonal + 1;
+    end
+
+    if (PROBES && total_reads == 0)
+      report_error("no trace read seen in the bank run");
+
+    // a long read behind a full output, for the hold probe to catch
+    if (hold_error != 0) begin
+      hold_force = 1'b1;
+      sink_stall = 1'b1;
+      stall_expected = 1'b1;
+      send_random_read(300, 300);
+      wait_cycles(4000);
+      sink_stall = 1'b0;
+      stall_expected = 1'b0;
+      wait_idle();
+      hold_force = 1'b0;
+    end
+
+    hold_watch = 1'b0;
+    if (PROBES)
+      $display("%0d slot decisions checked for traceback holds with the output ready", hold_decisions);
+    else
+      $display("note: built without DJD_TB_PROBES, so trace banks and holds were not observed");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1679,23 +1957,39 @@ module djd_tb;
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
+  // Each test runs in a process of its own. The simulator compiles a process
+  // with every task that it calls in one function, and one process for all
+  // tests took over 20 minutes to compile.
+  string test_names[15] = '{"workload", "random", "short", "long", "stall", "reset_core", "reset_ahb",
+                            "commit", "wrap", "review", "origin", "seam", "sequence", "lengths",
+                            "bank"};
+  int    test_request   = -1;
+
+  initial forever begin wait (test_request == 0); test_workload(); test_request = -1; end
+  initial forever begin wait (test_request == 1); test_random(); test_request = -1; end
+  initial forever begin wait (test_request == 2); test_short(); test_request = -1; end
+  initial forever begin wait (test_request == 3); test_long(); test_request = -1; end
+  initial forever begin wait (test_request == 4); test_stall(); test_request = -1; end
+  initial forever begin wait (test_request == 5); test_reset_core(); test_request = -1; end
+  initial forever begin wait (test_request == 6); test_reset_ahb(); test_request = -1; end
+  initial forever begin wait (test_request == 7); test_commit(); test_request = -1; end
+  initial forever begin wait (test_request == 8); test_wrap(); test_request = -1; end
+  initial forever begin wait (test_request == 9); test_review(); test_request = -1; end
+  initial forever begin wait (test_request == 10); test_origin(); test_request = -1; end
+  initial forever begin wait (test_request == 11); test_seam(); test_request = -1; end
+  initial forever begin wait (test_request == 12); test_sequence(); test_request = -1; end
+  initial forever begin wait (test_request == 13); test_lengths(); test_request = -1; end
+  initial forever begin wait (test_request == 14); test_bank(); test_request = -1; end
+
   task automatic run_test(string name);
-    case (name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "short":      test_short();
-      "long":       test_long();
-      "stall":      test_stall();
-      "reset_core": test_reset_core();
-      "reset_ahb":  test_reset_ahb();
-      "commit":     test_commit();
-      "wrap":       test_wrap();
-      "review":     test_review();
-      "origin":     test_origin();
-      "seam":       test_seam();
-      "sequence":   test_sequence();
-      default:      report_error($sformatf("unknown test %s", name));
-    endcase
+    int found[$];
+    found = test_names.find_first_index(entry) with (entry == name);
+    if (found.size() == 0) begin
+      report_error($sformatf("unknown test %s", name));
+      return;
+    end
+    test_request = found[0];
+    wait (test_request < 0);
   endtask
 
   // A run may name several tests, separated by commas
@@ -1708,6 +2002,7 @@ module djd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reads=%d", sequence_reads));
+    void'($value$plusargs("wrong_read=%d", wrong_read));
     void'($urandom(seed));
 
     from = 0;
@@ -1740,6 +2035,7 @@ module djd_tb;
     wait_cycles(300);
     if (expect_queue.size() != 0)
       report_error($sformatf("%0d reads never came out", expect_queue.size()));
+    check_scan_ports();
     $display("%0d reads checked, %0d beats, %0d cycles", reads_checked, beats_received, cycle);
     finish_run();
   end

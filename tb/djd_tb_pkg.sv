@@ -169,6 +169,12 @@ package djd_tb_pkg;
     code_table(scores, words);
   endfunction
 
+  // Joint shifts free, joint stays far dearer than two single-strand stays
+  function automatic void bank_table(output table_t words);
+    int scores[7] = '{-100, 0, 0, 0, 0, -4, -4};
+    code_table(scores, words);
+  endfunction
+
   // Joint candidates free, single-strand stays -10
   function automatic void seam_table(output table_t words);
     int scores[7] = '{0, 0, 0, 0, 0, -10, -10};
@@ -376,6 +382,82 @@ package djd_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Constant-bank reads
+  // --------------------------------------------------------------------------
+
+  // Word of a diagonal's store entry that holds the code of state s at band
+  // position p: the code is entry 48 s[3:2] + 12 (place of its tile in the
+  // group) + 4 (local cell) + s[1:0] of the group's 192 codes, 64 to a word.
+  function automatic int store_word(int position, int state);
+    int tile;
+    int place;
+    int entry;
+    tile = position / 3;
+    place = (tile < 6) ? tile % 2 : 2 + tile % 2;
+    entry = 48 * (state / 4) + 12 * place + 4 * (position % 3) + state % 4;
+    return entry / 64;
+  endfunction
+
+  // A fixed draw, so that every simulator and every start state decodes the same read
+  function automatic int unsigned next_draw(ref int unsigned draw);
+    draw = draw * 32'd1664525 + 32'd1013904223;
+    return draw >> 16;
+  endfunction
+
+  // A state whose older base is A or T has its code in word 0 or 2 at every
+  // band position, so a trace of joint shifts over bases A and T keeps the
+  // parity of both its diagonal and its word, and so its bank. The path
+  // changes diagonal parity only at two template stays, on the doubled
+  // template frames of states GG and G then A or T. They go from p = 23 to
+  // 24 and from p = 25 to 26, and word 2 holds a G state's code at p = 23
+  // and 26, word 1 at p = 24 and 25. These positions hold because the band
+  // has stopped at the template end by then (rule 1): with Nt = turn + 13
+  // frames every cell keeps lo = Nt - 36, and a template stay moves a cell
+  // one position up.
+  function automatic void bank_read(int turn, output frame_t template_frames[$],
+                                    output frame_t complement_frames[$], output base_t bases[$],
+                                    output int cell_i[$], output int cell_j[$],
+                                    output int cell_state[$]);
+    int unsigned draw;
+    int positions;
+    int i;
+    int state;
+    base_t next;
+    draw = 32'(turn);
+    positions = turn + 11;
+    bases.delete();
+    while (bases.size() <= positions) begin
+      next = (next_draw(draw) % 2 == 0) ? 2'd0 : 2'd3;
+      if (bases.size() >= 2 && bases[$] == next && bases[$-1] == next) continue;
+      bases.push_back(next);
+    end
+    bases[turn] = 2'd2;
+    bases[turn + 1] = 2'd2;
+    template_frames.delete();
+    complement_frames.delete();
+    cell_i.delete();
+    cell_j.delete();
+    cell_state.delete();
+    i = 0;
+    for (int k = 1; k <= positions; k++) begin
+      state = 4 * bases[k-1] + bases[k];
+      template_frames.push_back(peak_frame(state, 40, -40, 0));
+      complement_frames.push_back(peak_frame(state, 40, -40, 0));
+      cell_i.push_back(i);
+      cell_j.push_back(k - 1);
+      cell_state.push_back(state);
+      if (k == turn + 1 || k == turn + 2) begin
+        template_frames.push_back(peak_frame(state, 40, -40, 0));
+        i++;
+        cell_i.push_back(i);
+        cell_j.push_back(k - 1);
+        cell_state.push_back(state);
+      end
+      i++;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Seam reads
   // --------------------------------------------------------------------------
 
@@ -386,11 +468,18 @@ package djd_tb_pkg;
   // the path take as many template stays, which moves its joint steps to
   // diagonals of the other parity: with no lead the shift goes from diagonal
   // 2 * switch_frame - 2 to 2 * switch_frame, with one from 2 * switch_frame - 1
-  // to 2 * switch_frame + 1.
-  function automatic frame_t seam_frame(int index, int switch_frame, int near_tie, bit complement);
+  // to 2 * switch_frame + 1. With a lead, the lead frames and frame 0 of both
+  // strands favour CA, so that the stays can only be taken at the origin.
+  // Were they free to move along the AC frames, a trace from a start of the
+  // other parity would take them after the shift, and join its neighbour at a
+  // seam with a duplicated base.
+  function automatic frame_t seam_frame(int index, int switch_frame, int near_tie, bit complement,
+                                        int lead);
     frame_t frame;
     int matching;
-    matching = (index < switch_frame) ? 4 * 0 + 1 : 4 * 1 + 2;
+    if (lead > 0 && index <= 0) matching = 4 * 1 + 0;
+    else if (index < switch_frame) matching = 4 * 0 + 1;
+    else matching = 4 * 1 + 2;
     for (int s = 0; s < 16; s++) frame[8*s +: 8] = (s == matching) ? 8'sd0 : -8'sd20;
     if (complement && index == switch_frame - 1) frame[8*(4*1 + 2) +: 8] = near_tie[7:0];
     return frame;
@@ -402,9 +491,9 @@ package djd_tb_pkg;
     template_frames.delete();
     complement_frames.delete();
     for (int i = 0; i < frames + lead; i++)
-      template_frames.push_back(seam_frame(i - lead, switch_frame, near_tie, 1'b0));
+      template_frames.push_back(seam_frame(i - lead, switch_frame, near_tie, 1'b0, lead));
     for (int j = 0; j < frames; j++)
-      complement_frames.push_back(seam_frame(j, switch_frame, near_tie, 1'b1));
+      complement_frames.push_back(seam_frame(j, switch_frame, near_tie, 1'b1, lead));
   endfunction
 
 endpackage

@@ -39,9 +39,12 @@ models=(tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1
 # Build
 # --------------------------------------------------------------------------
 
+# The probes look inside the design, so only this RTL build defines them.
 start=$(date +%s)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
        --timescale 1ns/1ps --top-module djd_tb -Mdir "$out/obj" -o djd_tb \
+       --output-split-cfuncs 1000 -DDJD_TB_PROBES \
+       -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
        "${models[@]}" "${files[@]}" > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "BUILD FAIL (see $out/build.log)"
