@@ -552,6 +552,14 @@ outcome, are given in the following table.
        diagonal m
      - The array holds the slot of diagonal m until the trace ends. No
        decision or shift is lost.
+   * - Trace request register
+     - A trace capture while the previous request still waits for its unit
+     - The capture slot is held until the register is empty. No trace
+       request is lost.
+   * - Traceback bank
+     - A decision write and a trace read in the same cycle
+     - The trace unit reads in its other cycle of the slot and keeps one
+       step a slot.
    * - Base output
      - Traceback bases and a stalled ``base_axis_tready``
      - Traceback waits. No base is lost.

@@ -289,8 +289,9 @@ The sequencer runs each read through the states in the following table.
        Slot D injects no frame.
    * - DRAIN
      - Four slots that advance without the frame condition, with no
-       injection and no decision words of their own. The words of diagonals
-       D - 1 and D are written in the first two of them (section 8.2). A
+       injection and no decision words of their own. Words 1 and 2 of
+       diagonal D - 1 and the three words of D are written in the first two
+       of them (section 8.2). A
        drain slot that captures a band best obeys the capture hold of
        section 9.3. The band best of D is captured in the last of them, and
        the feeders then drop the read.
@@ -759,8 +760,9 @@ A position outside the band reads code 0.
 Bases are collected backward and reversed, so each segment's bases come out
 in forward order. A segment yields at most 21 bases, and the first segment
 of a read at most 22 (20 shifts and the two origin bases). A final trace
-covers at most 81 diagonals and yields at most 42 bases (40 shifts and the
-two origin bases), so each trace unit's reversal buffer holds 42 entries.
+covers at most 81 diagonals and yields at most 42 bases, 40 shifts and the
+two origin bases when it reaches the origin and 41 shifts otherwise, so each
+trace unit's reversal buffer holds 42 entries.
 
 A step needs no shift or decision from before the trace's first emitted
 diagonal, because a step that would use one leaves and stops.
@@ -773,14 +775,18 @@ their start diagonals across reads, and request r goes to unit r mod 2, so
 the units alternate. The band best of a start diagonal is captured into a
 one-entry request register in phase 3 of slot e + 4, as the band best tree
 completes it, and is passed to its unit in any later cycle in which that
-unit has no trace in progress.
+unit is idle. A unit's trace is in progress from the cycle in which its
+request passes up to the cycle in which its last step is decided, and the
+unit is idle from the second cycle after that one.
 
-A unit reads only in its own two cycles of each slot (section 8.2), and in
-the one of them in which the bank that it needs is not written. A step
-takes a read cycle, a cycle in which the code and the two shifts are
-selected and registered, and a cycle in which the next step and its word
-are computed, so a unit makes exactly one step in every slot, whatever the
-banks that its steps need and whether or not the array advances.
+A unit reads only in its own two cycles of each slot (section 8.2), in the
+first of them in which the bank that it needs is not written. A step takes
+a read cycle, a cycle in which the code and the two shifts are selected and
+registered, and a cycle in which the next step and its word are computed.
+From its first read on, a unit so makes exactly one step in every slot,
+whatever the banks that its steps need and whether or not the array
+advances, except while a step waits to emit. The first read can lose one
+slot to a write when the request passes to unit 1 in phase 1.
 
 A unit keeps the bases of its trace in its own reversal buffer. The buffers
 are emptied to the base output one base per cycle, in the order of the
@@ -810,8 +816,8 @@ The array holds in three cases, besides the frame condition of section 6.3.
        that request goes to is still tracing.
    * - Output
      - A full output stops the buffers from emptying, so the units wait
-       before emitting, and the store hold then stops the array. No base is
-       lost.
+       before emitting, and the capture and store holds then stop the
+       array. No base is lost.
 
 Both holds of a slot are decided in phase 0 of the slot before it, the store
 hold from a flag registered in phase 3 of the slot before that, and the
@@ -825,8 +831,8 @@ waits for, so the register is empty when the held slot's capture comes.
 -----------------------
 
 L is the convergence region for which, with the output ready and no frame
-starvation, no slot of a read is ever held by traceback, so that the array
-keeps one diagonal in 4 cycles. The count below is in loop slots, in which
+starvation, no run slot of a read is ever held by traceback, so that the
+array keeps one diagonal in 4 cycles. The count below is in loop slots, in which
 a held slot does not exist, for a trace of segment j with e = e(j).
 
 .. list-table::
@@ -839,9 +845,9 @@ a held slot does not exist, for a trace of segment j with e = e(j).
      - Band best of e captured in phase 3 into the request register.
    * - e + 5
      - Request passed to its unit in phase 0, or in phase 1 when unit 0
-       ends its previous trace in phase 3 of slot e + 4. Unit 1 makes its
-       first read in phase 2 or 3 of this slot, unit 0 in phase 0 or 1 of
-       the next.
+       decided the last step of its previous trace in phase 3 of slot
+       e + 4. Unit 1 makes its first read in phase 2 or 3 of this slot, unit
+       0 in phase 0 or 1 of the next, in both cases.
    * - e + 5 + t
      - Latest slot of step t. A trace takes at most S + L steps, because
        each step moves back at least one diagonal from e to e - S - L + 1.
@@ -931,16 +937,19 @@ segmented trace gives 429 bases against 431 in a repeated stretch of TCG.
 
 A region of 44 diagonals or more is needed, so that every read of seeds 1
 to 6 agrees. The design has L = 40, four short of it, because two units
-reach no more, and a third unit was not built. On seeds 1 to 5 it leaves
-the one read above, so the check of section 9.5 fails. A third
+reach no more, and a third unit was not built. Of the five seeds that the
+check of section 9.5 runs, it leaves the one read above, so that check
+fails and stays a listed miss. A third
 unit would take its reads in the free cycles that the table of section 8.2
 leaves, one bank having two free cycles in a slot and the other three. When
 all three units need the bank with two, one of them waits, so a third unit
-cannot be guaranteed a step in every slot. Served after the two older
-traces, the youngest trace takes one step in every two slots at worst, and
-the count above gives 2L + 1 <= 3S and S + 3L + 6 <= 169, which allow
-L = 44 at S = 30 or 31 with no slot to spare. Its read schedule over every
-pattern of banks has not been worked through.
+cannot be guaranteed a step in every slot. If each unit reads at most once
+a slot and the two older traces are served first, the youngest trace takes
+one step in every two slots at worst, and the count above gives
+2L + 1 <= 3S and S + 3L + 6 <= 169. These allow L = 44 at S = 30, with one
+slot to spare in each, or at S = 31, with none in the second, and no longer
+region. Its read schedule over every pattern of banks has not been worked
+through.
 
 A unit's previous trace has at most 42 bases and a score beat, sent at one
 base a cycle. A segment trace steps back at most two diagonals a step, so it
@@ -948,11 +957,15 @@ takes at least 20 steps, 80 cycles, before it first emits. A final trace
 emits from its first step and can wait for its unit's previous bases for up
 to 44 cycles.
 
-At a read's end the final trace can wait for its unit for up to 40 slots,
-and it covers up to 81 diagonals. With the output ready, the store rule
-holds no run slot, also between back-to-back reads, and the capture rule
-holds only the captures of short reads that follow each other closely,
-until the waiting request has passed to its unit.
+The final trace of a read with two or more segment traces can wait for its
+unit for up to 40 slots, and the final trace of a short read that follows a
+long one for up to 67. A final trace covers up to 81 diagonals. With the
+output ready, the store rule holds no run slot, also between back-to-back
+reads. The capture rule holds the captures of short reads that follow each
+other closely, until the waiting request has passed to its unit, and the
+final capture of a read with D = e(J - 1) + 1 or e(J - 1) + 2 for one slot
+when the trace of segment J - 3 takes all S + L steps. That capture falls
+in a drain slot, so no run slot is held.
 
 9.5  Traces that do not merge
 -----------------------------
@@ -978,7 +991,9 @@ a margin of 24 below it, with noise of its own in the same range. Transition
 scores are 0 for a joint shift, -8 for a joint stay and -4 for a
 single-strand stay. Reads with D from 100 to 2,000 are kept. On this
 workload segmented and whole-read traceback must agree on every read of
-seeds 1 to 5, 2,000 reads each.
+seeds 1 to 5, 2,000 reads each. With L = 40 one read differs
+(section 9.4), so the check fails, and a region of 44 diagonals would pass
+it.
 
 Note that the scores must be of this form. The recurrence adds both frames'
 emissions at every cell that a path visits, so with scores that are positive
@@ -1125,7 +1140,12 @@ specification, section 7.
      - Effect
    * - Core
      - Ends all reads in flight. Empties both frame buffers, the traceback
-       and the base output, and clears ``table_loaded``. The AHB domain keeps
+       and the base output, and clears ``table_loaded``. The trace units,
+       the request register and the reversal buffers are emptied, and the
+       diagonal number, the store index and the request count restart at
+       0. The traceback macros and the shift history are not cleared,
+       because every word and entry that a trace reads after the reset is
+       written after it. The AHB domain keeps
        its registers and answers normally. A commit that is pending or
        copying completes after the reset ends. Otherwise software must commit
        again before the next read.
@@ -1134,7 +1154,8 @@ specification, section 7.
        Decoding goes on with the table already in the tiles. A copy that was
        under way is abandoned and leaves ``table_loaded`` at 0. The
        synchronizers of the acknowledge, ``table_loaded`` and the core reset
-       are not reset, because they follow the core domain alone.
+       are not reset, because they follow the core domain alone. Traceback
+       and the base stream are not affected.
 
 A core reset ends all reads, so the emission sources and the base sink must
 be reset with ``rst_n``. Otherwise the n-th template and complement reads no
