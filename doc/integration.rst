@@ -481,13 +481,13 @@ The block has the following known limits, each with its figure.
    * - Limit
      - Figure and reason
    * - Segment seams
-     - Traceback emits 32-diagonal segments, each traced from the band best
-       28 diagonals later. Where the traces of neighbouring segments have not
+     - Traceback emits 41-diagonal segments, each traced from the band best
+       40 diagonals later. Where the traces of neighbouring segments have not
        merged, a base can be duplicated or lost at the segment edge. On the
-       reference model's sequence-derived workload 2 of 2,000 reads differ
-       from whole-read traceback, and on random scores 7,624 of 14,561 reads
-       of 65 diagonals or more, since random scores need not merge within
-       any depth (the specification, section 9.5).
+       reference model's sequence-derived workload 1 of 10,000 reads (seeds
+       1 to 5) differs from whole-read traceback, and on random scores 5,497
+       of 13,320 reads of 82 diagonals or more, since random scores need not
+       merge within any depth (the specification, section 9.5).
    * - SRAM timing and power
      - The kit's SRAM models are typical-only. Every timing figure through an
        SRAM, the SRAMs' hold buffers and their 74 mW are estimates.
