@@ -292,3 +292,136 @@ following table, the most severe first.
      - None needed
      - none
 
+========================================================================
+4  Review of the 170-diagonal store
+========================================================================
+
+The store of three words a diagonal, the 41-diagonal segments and the
+40-diagonal convergence region were reviewed against the requirements, the
+specification and the interface specification alone, without the RTL or the
+testbench. The reviewer worked read ends in every position of a segment for
+reads of one to five segments, back-to-back reads of D = 0 to 204 with no
+idle slot between them, a held output, core and AHB resets in mid-trace,
+every unit needing one bank across the wrap of the store index, the word
+layout by enumeration, and the derivation of section 9.4, with a
+cycle-level script of the specification's rules that was seen to fail on
+broken rules. No finding showed a base lost or a register overflowing. The
+findings and their fixes are given in the following table, the most severe
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R2
+     - When a unit stops having a trace in progress was stated two ways:
+       a waiting request passing in phase 0 after a last step decided in
+       phase 3 (section 9.3) or in phase 1 (the table of section 9.4). At
+       D = 164 the second reading holds drain slot 168 and the first
+       none, so a bench and a design built from different readings differ
+       by a slot.
+     - medium
+     - Section 9.3 defines the trace in progress up to the cycle of its
+       last step and the unit idle from the second cycle after it, which
+       is what the design does, and the table of section 9.4 says that
+       unit 0's first read falls in the same slot either way.
+     - Not covered by a bench run; the reviewer's cycle-level script of
+       both readings
+     - script only
+   * - R5
+     - Section 9.5 required every read to agree while section 9.4 said
+       that the check fails at L = 40, so a verifier could not tell
+       whether the check is a pass criterion.
+     - medium
+     - Section 9.5 keeps the requirement on seeds 1 to 5 and states the
+       one differing read as a listed miss, which signoff/pending
+       carries.
+     - check-model-sequence
+     - fails, 1 of 10,000 (listed)
+   * - R1
+     - For D = 163 (and 204, 245, 286) the trace of segment 0 takes all
+       81 steps and ends in the slot that captures segment 2, so the
+       decision holds the final capture (a drain slot) for one slot,
+       where section 9.4 said that no slot is held.
+     - low
+     - Section 9.4 states this hold of the final capture for D = e(J - 1)
+       + 1 or + 2 and defines L by run slots, none of which is held.
+     - Not covered by a bench run; the reviewer's script
+     - script only
+   * - R3
+     - The final trace of a short read that follows a long one (D = 81,
+       then D = 0) waits 67 slots for its unit, not 40 as section 9.4
+       said for every final trace.
+     - low
+     - Section 9.4 gives 40 slots for reads with two or more segment
+       traces and 67 for a short read after a long one. No run slot is
+       held.
+     - Back-to-back reads of the lengths run (D = 75 to 130) against the
+       model, which does not measure the wait
+     - lengths: pass
+   * - R4
+     - A final trace after segment traces yields up to 41 shifts (D =
+       121), a case that the base count of section 9.2 did not name.
+     - low
+     - Section 9.2 names both cases under the bound of 42.
+     - The model's check of every trace against the 42-entry buffer, in
+       every model and bench run
+     - all runs: pass
+   * - R6
+     - The third-unit count allowed L = 44 at S = 30 with one slot to
+       spare in each condition, not none, and assumed one read a slot per
+       unit.
+     - low
+     - Section 9.4 states the assumption and both spares.
+     - None needed
+     - none
+   * - R7
+     - The interface's shared resources left out the trace request
+       register and the traceback banks, whose contention the
+       specification resolves.
+     - low
+     - Two rows are added to the interface specification, section 8.
+     - lengths run (back-to-back reads) and bank run (every trace on one
+       bank)
+     - lengths, bank: pass
+   * - R8
+     - A core reset in mid-trace did not say what traceback restarts
+       from, and an AHB reset did not say that the base stream goes on.
+     - low
+     - Section 10.3 states that the units, request register and buffers
+       are emptied, the counts restart at 0 and the macros and shift
+       history are not cleared, and that an AHB reset leaves traceback
+       alone.
+     - reset_core and reset_ahb,commit runs against the model; neither
+       places a reset in a trace with the output held
+     - both: pass
+   * - R9
+     - With the output held the capture hold also stops the array, which
+       section 9.3 left to the store hold.
+     - low
+     - Section 9.3 names both holds.
+     - stall and review,seam runs (full-output holds) against the model
+     - both: pass
+   * - R10
+     - Section 6.3 said that the words of D - 1 and D are written in the
+       first two drain slots, but word 0 of D - 1 falls in run slot D.
+     - low
+     - Section 6.3 names the words of D - 1 and D that the drain slots
+       write (word 2 of D - 1 and the three words of D, with the words
+       written from the capture registers).
+     - Every bench read's final trace against the model
+     - all twelve runs: pass
+   * - R11
+     - One step in every slot holds only from a unit's first read on, and
+       which of two free cycles a unit takes was open.
+     - low
+     - Section 9.3 says so, and a unit takes the first free cycle of its
+       two.
+     - bank run, under the local probes of the bench build
+     - bank: pass

@@ -289,9 +289,9 @@ The sequencer runs each read through the states in the following table.
        Slot D injects no frame.
    * - DRAIN
      - Four slots that advance without the frame condition, with no
-       injection and no decision words of their own. Words 1 and 2 of
-       diagonal D - 1 and the three words of D are written in the first two
-       of them (section 8.2). A
+       injection and no decision words of their own. Word 2 of diagonal
+       D - 1 and the three words of D are written in the first two of them
+       (section 8.2). A
        drain slot that captures a band best obeys the capture hold of
        section 9.3. The band best of D is captured in the last of them, and
        the feeders then drop the read.
@@ -622,13 +622,13 @@ of phase 2, and word 2 the rest. A code can straddle two macros of a group,
 because 64 is not a multiple of 3, and a trace read reads all nine macros of
 one bank at one address.
 
-Word w is complete once phase w + 1 is captured, and is written in the
-second cycle after the loop edge that captured that phase. Word 0 is
-therefore written in a cycle of phase 3, word 1 in phase 0 and word 2 in
-phase 1 of the next slot, and no word is written in a cycle of phase 2. A
-held slot captures nothing, so no word is written twice. The banks that a
-slot writes and leaves free are given in the following table, for the
-diagonal whose words 1 and 2 the slot writes, with store index r, and
+Word w is complete once phase w + 1 is captured, and is written from the
+capture registers in the cycle after the loop edge that captured that
+phase. Word 0 is therefore written in a cycle of phase 2, word 1 in phase 3
+and word 2 in phase 0 of the next slot, and no word is written in a cycle
+of phase 1. A held slot captures nothing, so no word is written twice. The
+banks that a slot writes and leaves free are given in the following table,
+for the diagonal whose word 2 the slot writes, with store index r, and
 b = r mod 2.
 
 .. list-table::
@@ -640,21 +640,21 @@ b = r mod 2.
      - Bank written
      - Bank free
    * - 0
-     - word 1 of r
-     - 1 - b
-     - b
-   * - 1
      - word 2 of r
      - b
      - 1 - b
-   * - 2
+   * - 1
      - none
      - none
      - both
-   * - 3
+   * - 2
      - word 0 of r + 1
      - 1 - b
      - b
+   * - 3
+     - word 1 of r + 1
+     - b
+     - 1 - b
 
 Trace unit 0 reads in the cycles of phases 0 and 1, and unit 1 in those of
 phases 2 and 3. Each unit so finds either bank free in one of its two
@@ -786,7 +786,8 @@ registered, and a cycle in which the next step and its word are computed.
 From its first read on, a unit so makes exactly one step in every slot,
 whatever the banks that its steps need and whether or not the array
 advances, except while a step waits to emit. The first read can lose one
-slot to a write when the request passes to unit 1 in phase 1.
+slot to a write when the request passes in the second cycle of its unit's
+pair or later.
 
 A unit keeps the bases of its trace in its own reversal buffer. The buffers
 are emptied to the base output one base per cycle, in the order of the

@@ -151,7 +151,8 @@ module djd_decision_writer
   // --------------------------------------------------------------------------
 
   // The capture registers hold through a stalled slot, so a word is written
-  // only in the cycle after the loop edge that captured it.
+  // only in the cycle after the loop edge that captured it, straight from
+  // them.
   logic                    write_strobe;
   logic                    write_enable;
   logic [7:0]              write_address;
@@ -160,25 +161,20 @@ module djd_decision_writer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_strobe  <= 1'b0;
-      write_enable  <= 1'b0;
-      write_address <= '0;
-      write_bank    <= 1'b0;
+      write_strobe <= 1'b0;
     end else begin
-      write_strobe  <= advance;
-      write_enable  <= capture_write & write_strobe;
-      write_address <= capture_address;
-      write_bank    <= capture_bank;
+      write_strobe <= advance;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_data <= store_word;
-  end
+  assign write_enable  = capture_write & write_strobe;
+  assign write_address = capture_address;
+  assign write_bank    = capture_bank;
+  assign write_data    = store_word;
 
   // Traceback reads a bank in the next cycle only when it is not written.
-  assign write_next      = capture_write & write_strobe;
-  assign write_next_bank = capture_bank;
+  assign write_next      = advance & code_run & (phase != 2'd0);
+  assign write_next_bank = word_number[0];
 
   logic [63:0] ram_write_data [TB_MACROS];
   logic [63:0] ram_read_data  [2][TB_MACROS];

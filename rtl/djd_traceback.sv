@@ -400,8 +400,8 @@ module djd_traceback
 
   // Unit 0 owns the cycles of phases 0 and 1, unit 1 those of phases 2 and
   // 3. A unit reads only a bank that the writer leaves free in that cycle.
-  // The writer writes word w of a diagonal in phase w + 3 and nothing in
-  // phase 2, so each unit finds either bank free in one of its two cycles.
+  // The writer writes word w of a diagonal in phase w + 2 and nothing in
+  // phase 1, so each unit finds either bank free in one of its two cycles.
   logic [1:0] owner_phase;
   logic       owner;
   logic       want         [UNITS];
