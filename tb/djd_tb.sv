@@ -834,22 +834,38 @@ module djd_tb;
   // The two lengths differ by three segments, so that both reads end at the
   // same offset in a segment with the same parity of traces, and whatever
   // the end of a read costs is the same in both. The difference of their
-  // spans then counts run slots alone, and must be exactly 4 cycles for
-  // each diagonal of the difference.
+  // spans then counts run slots alone, and must be one slot for each
+  // diagonal of the difference.
+  //
+  // Spans are counted in whole slots. Every step of a trace has a slot of
+  // its own, but its bank read takes the first of its unit's two cycles in
+  // which the bank is not written, so a score beat can move by one cycle
+  // with the writes around it. The last repeat, with no read after it, often
+  // ends a cycle early. A span more than a cycle away from whole slots is an
+  // error, because its rounding would then be a guess.
   localparam int WORKLOAD_REPEATS = 4;
 
+  // +output_gap=P holds the output for one stretch of 40P cycles in every
+  // 4000, to see the count fail. Random one-cycle gaps hold no slot, even at
+  // 95%, because these reads need about one beat in 150 cycles.
   int workload_gap_pct = 0;
+  bit workload_gap_on  = 1'b0;
 
-  task automatic diagonal_cost(bit stays, output int extra_cycles, output int extra_diagonals);
+  always @(posedge clk)
+    if (workload_gap_on) sink_stall <= int'(cycle % 4000) < 40 * workload_gap_pct;
+
+  task automatic diagonal_cost(bit stays, output int extra_slots, output int extra_diagonals);
     frame_t template_frames[$];
     frame_t complement_frames[$];
     int lengths[2];
     int diagonals[2];
     int spans[2];
+    int slots[2];
     int periods;
     string kind;
     lengths = '{160, 160 + 3 * SEGMENT_LENGTH};
     periods = WORKLOAD_REPEATS - 2;
+    kind = stays ? "single-strand stays" : "sequence-derived";
     for (int k = 0; k < 2; k++) begin
       diagonals[k] = 2 * lengths[k] - 1;
       if (stays) begin
@@ -862,19 +878,25 @@ module djd_tb;
       end else begin
         derived_read_sized(lengths[k], lengths[k], template_frames, complement_frames);
       end
-      sink_gap_pct = workload_gap_pct;
+      workload_gap_on = (workload_gap_pct > 0);
       read_span(template_frames, complement_frames, WORKLOAD_REPEATS, stays, spans[k]);
-      sink_gap_pct = 0;
+      workload_gap_on = 1'b0;
+      wait_cycles(1);
+      sink_stall = 1'b0;
+
+      slots[k] = (spans[k] + 2) / 4;
+      if (spans[k] < 4 * slots[k] - 1 || spans[k] > 4 * slots[k] + 1)
+        report_error($sformatf("%s reads at %0d diagonals: a span of %0d cycles, not within a cycle of whole slots",
+                               kind, diagonals[k], spans[k]));
     end
-    extra_cycles = spans[1] - spans[0];
+    extra_slots = slots[1] - slots[0];
     extra_diagonals = periods * (diagonals[1] - diagonals[0]);
-    kind = stays ? "single-strand stays" : "sequence-derived";
-    $display("%s: %0d cycles over %0d read periods at %0d diagonals, %0d at %0d, %0d cycles for %0d more diagonals",
-             kind, spans[0], periods, diagonals[0], spans[1], diagonals[1], extra_cycles,
-             extra_diagonals);
-    if (extra_cycles != 4 * extra_diagonals)
-      report_error($sformatf("%s reads: %0d cycles for %0d diagonals, exactly 4 a diagonal specified",
-                             kind, extra_cycles, extra_diagonals));
+    $display("%s: %0d cycles (%0d slots) over %0d read periods at %0d diagonals, %0d (%0d) at %0d, %0d slots for %0d more diagonals",
+             kind, spans[0], slots[0], periods, diagonals[0], spans[1], slots[1], diagonals[1],
+             extra_slots, extra_diagonals);
+    if (extra_slots != extra_diagonals)
+      report_error($sformatf("%s reads: %0d slots for %0d more diagonals, exactly one a diagonal specified",
+                             kind, extra_slots, extra_diagonals));
   endtask
 
   // Sequence-derived reads, whose traces step back mostly two diagonals a
@@ -882,21 +904,21 @@ module djd_tb;
   // a diagonal and so hold their first diagonal longest.
   task automatic test_workload();
     table_t words;
-    int derived_cycles;
+    int derived_slots;
     int derived_diagonals;
-    int stay_cycles;
+    int stay_slots;
     int stay_diagonals;
     real derived_cost;
     real stay_cost;
     void'($value$plusargs("output_gap=%d", workload_gap_pct));
     likelihood_table(words);
     bring_up(words);
-    diagonal_cost(1'b0, derived_cycles, derived_diagonals);
+    diagonal_cost(1'b0, derived_slots, derived_diagonals);
     stay_table(words);
     load_table(words);
-    diagonal_cost(1'b1, stay_cycles, stay_diagonals);
-    derived_cost = real'(derived_cycles) / real'(derived_diagonals);
-    stay_cost = real'(stay_cycles) / real'(stay_diagonals);
+    diagonal_cost(1'b1, stay_slots, stay_diagonals);
+    derived_cost = 4.0 * real'(derived_slots) / real'(derived_diagonals);
+    stay_cost = 4.0 * real'(stay_slots) / real'(stay_diagonals);
     $display("FIGURE diagonal_cycles %0.2f", (derived_cost > stay_cost) ? derived_cost : stay_cost);
   endtask
 
