@@ -27,6 +27,21 @@ requests that meet on one address are given in the Horologium-DJD interface
 specification. The design and its floorplan are given in the Horologium-DJD
 specification.
 
+The design of these notes has a deeper traceback than release 1.0 (commit
+76fd456): a store of 170 diagonals in place of 128, 41-diagonal segments
+and a 40-diagonal convergence region. The outline, the pins, the supply
+and the tile are those of release 1.0. For the integrator the differences
+are the ones in the following list.
+
+- A segment's bases leave later after the array has passed it, because
+  each is traced from the band best 40 diagonals after its end, not 28, and
+  a read's final trace can cover up to 81 diagonals. The order of bases and
+  the beat format are unchanged, and the output may still stall at any
+  time.
+- The top's own cells, their power and its timing views follow the new
+  layout (section 3 and section 6 give the figures and the run).
+- The scan chains of the top's ``clk`` domain are longer (section 5).
+
 ========================================================================
 2  Pins
 ========================================================================
@@ -249,10 +264,15 @@ as in the following table.
 
 Chains are stitched by location within each level, so the order of flops in
 a chain follows the layout. Each tile chain holds 1,930 or 1,931 flops, the
-top's ``clk`` chains 1,701 or 1,702 and its ``hclk`` chain 951, as the
+top's ``clk`` chains 1,977 each and its ``hclk`` chain 951, as the
 floorplan check of the placed layouts counts them, so a full load of every
-chain takes 1,931 shift cycles of 10 ns. The reset synchronizer flops are
+chain takes 1,977 shift cycles of 10 ns. The reset synchronizer flops are
 not on a chain.
+
+The scan outputs carry chain data only in shift and must be sampled only
+then. In functional mode they follow the last flop of each chain and are
+not timed to any cycle, and the scan inputs drive no flop's data while
+``scan_en`` is 0.
 
 ========================================================================
 6  Hand-off views

@@ -48,6 +48,11 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 # their ports get 13 clk cycles for setup in this mode and keep the normal
 # hold check. Without this the tile chain ends on the east tiles, about
 # 0.5 mm from their ports on the west edge, would be held to one cycle.
+# In this mode scan_en is low, so a scan input reaches no flop's data: the
+# bench run random seed 2 with scan_in=toggle changes every clk scan input
+# at random in every cycle and every result still equals the model, on the
+# RTL and in gate simulation of the netlists. The scan outputs are sampled
+# only in shift, as the integration notes (Scan) require.
 set_multicycle_path -setup 13 -from $clk_scan_in
 set_multicycle_path -hold  12 -from $clk_scan_in
 set_multicycle_path -setup 13 -to   $clk_scan_out
