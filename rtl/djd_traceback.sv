@@ -90,6 +90,19 @@ module djd_traceback
     return word + 9'(STORE_WORDS - count);
   endfunction
 
+  // An index past the last entry, which no trace reaches, reads 0, so that
+  // simulation and every netlist give one value there.
+  function automatic logic history_shift(logic [STORE_INDEX_W-1:0] store);
+    logic shift;
+    shift = 1'b0;
+    for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+      if (store == STORE_INDEX_W'(entry)) begin
+        shift = shift_history[entry];
+      end
+    end
+    return shift;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Store word layout
   // --------------------------------------------------------------------------
@@ -492,8 +505,8 @@ module djd_traceback
           end
           UNIT_SELECT: begin
             code[unit]        <= (cell_position[unit] < 6'(BAND)) ? code_read : 3'd0;
-            shift_newer[unit] <= shift_history[store_back(cell_store[unit], 1)];
-            shift_older[unit] <= shift_history[store_back(cell_store[unit], 2)];
+            shift_newer[unit] <= history_shift(store_back(cell_store[unit], 1));
+            shift_older[unit] <= history_shift(store_back(cell_store[unit], 2));
             unit_state[unit]  <= UNIT_STEP;
           end
           UNIT_STEP: begin
