@@ -15,8 +15,9 @@ The commits named for runs flow-chain to release-2 (256e57f, a954d40,
 repository that was not kept; flow-chain ran on dcf9d22 with the flow's
 changes not yet committed. Their files were committed again as the commits
 that follow dcf9d22, and run release-3 built and checked commit 76fd456 of
-this history from a clean checkout. The README's figures come from that
-run.
+this history from a clean checkout. Runs store-1 to store-4 built the
+170-diagonal traceback store in the working checkout (runs/store-a.rst),
+and the README's figures come from them and from run release-3.
 
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
 run            level    commit     stage        WNS      TNS      hold       ovfl    DRC    area and cells
@@ -48,4 +49,10 @@ release-3      tile     76fd456    routed       +19.3    0        +5.7 FF    \- 
 release-3      tile     76fd456    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
 release-3      top      76fd456    routed       +30.2    0        +9.2 FF    \-      0      47,256 cells
 release-3      top      76fd456    sign-off     +32.7    0        +7.1 FF    0       0      5,945 (SIGNOFF PASS, also --release)
+store-1        top      567963d    routed       +43.5    0        +7.8       \-      0      52,779 cells, 24-load rule failed (60)
+store-1        top      567963d    sign-off     \-       \-       \-         \-      \-     trial, bench of release 1.0, stopped in DRC
+store-2        top      e8eb240    routed       +32.7    0        +8.7       \-      0      55,400 cells, utilization 62.56% failed
+store-3        top      d8870c0    routed       +31.1    0        +8.7       \-      0      52,497 cells, 62.3%
+store-3        top      8fcb7dc    sign-off     +32.4    0        +8.4 FF    \-      \-     25 items passed, stopped in DRC, no verdict
+store-4        top      61e93e2    routed       +40.5    0        +6.2       \-      0      52,103 cells, 62.3%, routed top equal to RTL
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

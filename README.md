@@ -13,77 +13,75 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/top_layout.png)
 
-*The routed top (run release-3): twelve tiles in two rows, the west column
+*The routed top (run store-4, commit 61e93e2): twelve tiles in two rows, the west column
 with the four frame buffers, the eighteen traceback macros in the south
 strip. Drawn by `make routed-picture-djd_decoder`.*
 
 ## Status
 
-Figures come from run release-3, one `make signoff NUM_CORES=8` from a clean
-checkout of commit 76fd456 (the RTL of commit 8e860a8), unless the table
-names another run. Later commits change only records, documents and the
-contexts of the mutant proofs. Each run has a record in [runs/](runs/runs.rst), and sign-off excerpts
-are in [runs/excerpts/](runs/excerpts/). Power is at sign-off's typical
-corner, with the activity of the bench's sustained workload run.
+This checkout holds the deeper traceback of the 170-diagonal store (41-diagonal
+segments, a 40-diagonal convergence region) on top of release 1.0. Its RTL
+is that of commit 61e93e2. Figures marked store-3 come from the layout of
+commit d8870c0 and its top sign-off run, which was stopped in DRC (below);
+the flow and project-check figures of commit 61e93e2 are from run store-4.
+The tile is unchanged since release 1.0 (identical netlist, and the flow
+found nothing to do), so its figures are those of run release-3. Each run
+has a record in [runs/](runs/runs.rst), and sign-off excerpts are in
+[runs/excerpts/](runs/excerpts/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +32.7 ps, hold +7.1 ps at FF (sign-off) | release-3 |
-| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 30.9 ps, all 46 groups met (flat timing at SS) | release-3 |
-| throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal, 576 state updates every 4 cycles at 12 lanes (bench workload) | release-3 |
-| traceback against whole-read traceback | equal | review case and 60 seam reads equal; sequence-derived reads: 2 of 2,000 differ (model), 0 of 64 (bench); random scores: 7,624 of 14,561 reads of 65 diagonals or more differ (8,684 with windows) | traceback-a, release-3 |
-| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 424,934 standard cells after routing (check-vt count) | release-3 |
+| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: setup +32.4 ps, hold +8.4 ps at FF (sign-off slack items) | release-3, store-3 |
+| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 31.6 ps, all 46 groups met (flat timing at SS) | store-3 |
+| throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (492 slots for 492 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload) | commit 90ea584 |
+| traceback against whole-read traceback | equal | sequence-derived reads: 1 of 10,000 differ (model, seeds 1 to 5; read 833 of seed 5), 0 of 16 (bench); 31 seam reads equal; random scores: 5,497 of 13,320 reads of 82 diagonals or more differ | store-a |
+| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,175 standard cells after routing (check-vt count) | store-3 |
 | tile utilization | 68% | 68.1% | release-3 |
-| top utilization | 62% | 62.1% (routed, with tile and SRAM footprints) | release-3 |
-| outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2); tile 76.032 x 102.6 um (7,800.9 um2) | release-3 |
-| channels between tiles | at most 10 um | 8.64 um | release-3 |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 1.37% VDD, 1.24% VSS, with the SRAMs at the target's 74 mW (estimate) | release-3 |
-| SLVT share | at most 32% | tile 13.9%, top's own 11.0%, block 13.6% | release-3 |
-| 24-load rule | steering, stall, broadcast | tile worst 20, top worst 7 (routed netlists) | release-3 |
-| power at the sustained workload | | at TT: tile 20.4 mW; block 424.3 mW (twelve tiles 245.1, the top's own cells 21.6, SRAMs 83.6 from their typical-only models, an estimate) | release-3 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS; with `--release`: tile SIGNOFF PASS, top SIGNOFF PASS | release-3 |
+| top utilization | 62% | 62.3% (routed, with tile and SRAM footprints) | store-3 |
+| outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2), as release 1.0; tile 76.032 x 102.6 um (7,800.9 um2) | release-3 |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 0.98% VDD, 1.06% VSS, with the SRAMs at the target's 74 mW (estimate) | release-3, store-3 |
+| SLVT share | at most 32% | tile 13.9%, top's own 14.9%, block 14.0% | store-3 |
+| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 5 synthesized, 6 routed | release-3, store-3 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (release-3); top: every item that ran passed (25 of them), DRC and mutants did not finish, so no verdict | release-3, store-3 |
 
 ## What is closed and what is open
 
-Closed: the specification with the segment traceback, the interface and
-the review table with its third section; the reference model; the RTL at 12
-lanes; the testbench (12 runs, all passing); continuous integration of both
-levels; both levels signed off whole in both modes with SIGNOFF PASS from a
-clean checkout (run release-3), and again with the release bars
-(`signoff run --release`); flat timing of both routed levels in both modes
-at SS and FF, with every recurrence and steering stage above the 25 ps
-margin; the clock report ([runs/clock_tree.txt](runs/clock_tree.txt)); scan
-shift through all 52 chains of the routed netlists; a four-state run with no
-unknown control output after reset; both routed netlists proved equal to
-their RTL; the outline at 62% for the top and 68% for the tile
-([doc/outline.rst](doc/outline.rst)); the hand-off views, built and checked
-against each other by `make handoff` on the layouts of run release-3. The
-project's checks and their results are listed in
-[runs/checks.rst](runs/checks.rst), and the release run in
-[runs/release.rst](runs/release.rst).
+Closed: the specification of the 170-diagonal store with its review (the
+review table, section 4); the reference model and its five-seed sequence
+check; the RTL; the testbench (12 runs, all passing, among them a trace run
+on one bank, every read length from 75 to 130 diagonals back to back and a
+run with the scan inputs toggling); the top laid out on the outline and
+pins of release 1.0 at 62.3% with 0 router violations; the project's
+floorplan, load, utilization, four-state, scan-shift, flat-timing and
+clock-report checks on that layout; the views written once and the
+layout-once check in `make signoff`.
 
-Open: the design is not signed off, because one project check fails. On
-the reference model's workload of sequence-derived reads, segment traceback
-differs from whole-read traceback on 2 of 2,000 reads (seed 1), listed in
-[signoff/pending](signoff/pending). A 40-diagonal convergence region makes
-all 2,000 agree, but the 128-diagonal store at one diagonal in 4 cycles
-allows 28. On random scores, which need not merge within any depth, 7,624 of
-14,561 reads of 65 diagonals or more differ (8,684 with the former
-independent windows). Of the recorded mutant survivors, three of the tile and
-five of the top stay unproven and one of the top is shown not equivalent,
-each with its reason in [runs/mutants.rst](runs/mutants.rst). Every figure
+Open: the design is not signed off. `check-model-sequence` fails on 1 of
+10,000 sequence-derived reads (listed in [signoff/pending](signoff/pending)):
+two trace units give at most L = 40, and every read agrees only from
+L = 44, which needs a third trace unit that was not built (the
+specification, section 9.4). The top's whole sign-off of store-3 was
+stopped in DRC (137 of 397 windows run) and has no verdict; mutants passed
+in continuous integration on commit 8fcb7dc. On the RTL of commit 61e93e2
+no whole sign-off was run. No `make signoff` from a clean checkout was run
+for these commits, and no release 1.1 was made, so `check-layout-once` has
+run only on copies of earlier layouts and in its self-test. The earliest cycles of the
+table commit's acknowledge and of LOADED are still not specified, so top
+mutant survivors 100 and 104 stay, and the unproven survivors of
+[runs/mutants.rst](runs/mutants.rst) have no new tests. Every figure
 through an SRAM rests on the kit's typical-only SRAM models and is an
 estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit 76fd456. One `make signoff NUM_CORES=8` from a clean
+Release 1.0 is commit 76fd456, with the 28-diagonal region and the
+128-diagonal store. One `make signoff NUM_CORES=8` from a clean
 checkout of that commit (run release-3) gave SIGNOFF PASS at both levels,
 and `signoff run --release` on the same layouts gave SIGNOFF PASS for the
 tile and for the top. Every project check of the run passed except
-the model's sequence-derived workload, so the release carries that check
-open, as stated above, and the block is not signed off. The run and its
-report lines are recorded in [runs/release.rst](runs/release.rst).
+the model's sequence-derived workload (2 of 2,000 reads), so the block was
+not signed off. The run and its report lines are recorded in
+[runs/release.rst](runs/release.rst).
 
 The hand-off views are built from the routed layouts of both levels:
 
@@ -105,7 +103,13 @@ Three changes followed, committed together as commit 8e860a8: the feeder's
 injection queue written from one process per variable (the simulator's
 second-writer warning), the segment traceback (case 1 of the second review)
 and its capture hold (the review of the segment traceback). The tile's logic is unchanged since freeze; its package only
-replaced the window length by the segment sizes. The outline figures that
+replaced the window length by the segment sizes. Four further changes built the
+170-diagonal store, each naming its reason: the store, segment and
+region sizes (the failing sequence check, commit 567963d), the shift
+copies of the history write (the 24-load rule, commit e8eb240), words
+written from the capture registers (the utilization check, commit d8870c0)
+and the shift history lookup (the routed top's equivalence, commit
+61e93e2). The tile's netlist is unchanged by them. The outline figures that
 freeze joins to the targets are derived from the routed layouts in
 [doc/outline.rst](doc/outline.rst).
 
@@ -146,7 +150,11 @@ and checks them, and the integration notes describe the views. `make
 signoff` builds both levels, runs the tile's whole sign-off and then the
 top's, and then every one of these checks with the model's, flow,
 floorplan, load and equivalence checks. It runs each step even after one
-fails, and fails when any step failed. Other
+fails, and fails when any step failed. It records the hash and date of
+every layout result and tile view once both levels are routed, and its
+last step, `check-layout-once`, fails when any of them changed during the
+run. The tile's views are written only when the routed tile or their
+script changes, and replace a view only where they differ. Other
 targets are listed in [tools/README.rst](tools/README.rst) and the Makefile.
 
 ## Repository
