@@ -38,8 +38,11 @@ are the ones in the following list.
   a read's final trace can cover up to 81 diagonals. The order of bases and
   the beat format are unchanged, and the output may still stall at any
   time.
-- The top's own cells, their power and its timing views follow the new
-  layout (section 3 and section 6 give the figures and the run).
+- The top's own cells and their power change with the new layout. The
+  power, drop and hand-off figures of sections 3 and 6 are still those of
+  release 1.0 (run release-3), because the hand-off views of this design
+  have not been built. The whole sign-off of the top of run store-3 gave a
+  static drop of 0.98% on VDD and 1.06% on VSS.
 - The scan chains of the top's ``clk`` domain are longer (section 5).
 
 ========================================================================
