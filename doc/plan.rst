@@ -1590,7 +1590,8 @@ them are named in the following table, and their records give the details.
      - 22,071 cells, 5,844 flops, 3,170 um2 (run top-a)
    * - Cells after routing
      - tile 31,476; top's own 47,222 standard cells and 34 macros; block
-       424,934 standard cells (run release-2)
+       424,934 standard cells (run release-2); top's own 52,103 with the
+       170-diagonal store (run store-4)
    * - Steering leaf registers in a tile
      - 229 in the RTL (section 7.4)
    * - SLVT share of cells
@@ -1603,5 +1604,5 @@ them are named in the following table, and their records give the details.
        after routing (run release-2); 62% and 2:1 give 622.24 x 313.47 um
        (outline figures)
    * - Scan chain lengths, tile and top
-     - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,701, 1,702, 1,702
-       (clk) and 951 (hclk)
+     - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,977, 1,977, 1,977
+       (clk) and 951 (hclk) (run store-3)
