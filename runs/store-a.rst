@@ -154,8 +154,17 @@ in the routed top. ``make equiv-routed-djd_decoder`` then ended with::
 
 The bench's twelve runs pass on this RTL under the local simulator build.
 Flat timing and the clock report were not run again on this layout, and
-the figures of those checks in the README are from store-3. A whole
-sign-off of this layout was started; section 6 gives how far it came.
+the figures of those checks in the README are from store-3. The top's
+whole run, ``signoff run signoff/djd_decoder.toml -j 6 --out
+build/signoff/store4`` (without ``--record``), had passed every item that
+had ended when this record was written, 25 items from lock to IR, with DRC
+and the mutant item still running, so it has no verdict here. Its reports
+give setup +46.0 ps in functional mode at SS, hold +5.0 ps at FF, and a
+static drop of 0.98% on VDD and 1.07% on VSS.
+
+Continuous integration (``.ci/run``) from a fresh clone of commit 61e93e2
+with an empty HOME passed in 39 minutes, beside that run and flat timing,
+with both routed levels proved equal to their RTL.
 
 6  Not done
 ===========

@@ -21,9 +21,11 @@ strip. Drawn by `make routed-picture-djd_decoder`.*
 
 This checkout holds the deeper traceback of the 170-diagonal store (41-diagonal
 segments, a 40-diagonal convergence region) on top of release 1.0. Its RTL
-is that of commit 61e93e2. Figures marked store-3 come from the layout of
-commit d8870c0 and its top sign-off run, which was stopped in DRC (below);
-the flow and project-check figures of commit 61e93e2 are from run store-4.
+is that of commit 61e93e2, laid out as run store-4, whose whole top
+sign-off had passed every item that had ended (25) when this was written,
+with DRC and mutants still running, so it has no verdict. Figures marked
+store-3 come from the layout of commit d8870c0, whose project checks all
+passed and whose whole sign-off was stopped in DRC (below).
 The tile is unchanged since release 1.0 (identical netlist, and the flow
 found nothing to do), so its figures are those of run release-3. Each run
 has a record in [runs/](runs/runs.rst), and sign-off excerpts are in
@@ -31,18 +33,18 @@ has a record in [runs/](runs/runs.rst), and sign-off excerpts are in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: setup +32.4 ps, hold +8.4 ps at FF (sign-off slack items) | release-3, store-3 |
+| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: setup +46.0 ps, hold +5.0 ps at FF (sign-off slack items) | release-3, store-4 |
 | setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 31.6 ps, all 46 groups met (flat timing at SS) | store-3 |
 | throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (492 slots for 492 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload) | commit 90ea584 |
 | traceback against whole-read traceback | equal | sequence-derived reads: 1 of 10,000 differ (model, seeds 1 to 5; read 833 of seed 5), 0 of 16 (bench); 31 seam reads equal; random scores: 5,497 of 13,320 reads of 82 diagonals or more differ | store-a |
 | size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,175 standard cells after routing (check-vt count) | store-3 |
 | tile utilization | 68% | 68.1% | release-3 |
-| top utilization | 62% | 62.3% (routed, with tile and SRAM footprints) | store-3 |
+| top utilization | 62% | 62.3% (routed, with tile and SRAM footprints) | store-3, store-4 |
 | outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2), as release 1.0; tile 76.032 x 102.6 um (7,800.9 um2) | release-3 |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 0.98% VDD, 1.06% VSS, with the SRAMs at the target's 74 mW (estimate) | release-3, store-3 |
-| SLVT share | at most 32% | tile 13.9%, top's own 14.9%, block 14.0% | store-3 |
+| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 0.98% VDD, 1.07% VSS, with the SRAMs at the target's 74 mW (estimate) | release-3, store-4 |
+| SLVT share | at most 32% | tile 13.9%, top's own 19.5% (14.9% in store-3), block 14.0% in store-3 | store-3, store-4 |
 | 24-load rule | steering, stall, broadcast | tile worst 20; top worst 5 synthesized, 6 routed | release-3, store-3 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (release-3); top: every item that ran passed (25 of them), DRC and mutants did not finish, so no verdict | release-3, store-3 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (release-3); top: every item that had ended passed (25), DRC and mutants still running at hand-in, so no verdict | release-3, store-4 |
 
 ## What is closed and what is open
 
@@ -60,10 +62,11 @@ Open: the design is not signed off. `check-model-sequence` fails on 1 of
 10,000 sequence-derived reads (listed in [signoff/pending](signoff/pending)):
 two trace units give at most L = 40, and every read agrees only from
 L = 44, which needs a third trace unit that was not built (the
-specification, section 9.4). The top's whole sign-off of store-3 was
-stopped in DRC (137 of 397 windows run) and has no verdict; mutants passed
-in continuous integration on commit 8fcb7dc. On the RTL of commit 61e93e2
-no whole sign-off was run. No `make signoff` from a clean checkout was run
+specification, section 9.4). The top's whole sign-off of store-4 had
+no verdict at hand-in (DRC and mutants still running; mutants passed in
+continuous integration on commit 61e93e2), and that of store-3 was stopped
+in DRC (137 of 397 windows run). Flat timing and the clock report were run
+on store-3, not store-4. No `make signoff` from a clean checkout was run
 for these commits, and no release 1.1 was made, so `check-layout-once` has
 run only on copies of earlier layouts and in its self-test. The earliest cycles of the
 table commit's acknowledge and of LOADED are still not specified, so top
@@ -133,7 +136,9 @@ sign-off, equivalence of their last netlists, and the project's own checks
 (floorplan and scan targets, the 24-load rule on the synthesized and routed
 netlists, flow slack, router violations and unrouted nets against the
 pending list, and each check's failure on a bad input). A run from a fresh
-clone with an empty HOME passed on commit ff29d64 in 47 minutes, beside the
+clone with an empty HOME passed on commit 61e93e2 in 39 minutes, beside the
+top's whole sign-off and flat timing of run store-4. Earlier runs passed on
+commit ff29d64 in 47 minutes, beside the
 project checks of run release-3, and on commit 76fd456 in 61 minutes, beside
 that run's whole sign-off runs and the mutant proofs. Runs of the same
 target without other work beside them took 28 to 32 minutes (on commits of
