@@ -153,8 +153,10 @@ in the routed top. ``make equiv-routed-djd_decoder`` then ended with::
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
 The bench's twelve runs pass on this RTL under the local simulator build.
-Flat timing and the clock report were not run again on this layout, and
-the figures of those checks in the README are from store-3. The top's
+``make check-flat`` passed on this layout in both modes at SS and FF (all
+46 functional groups, S1 36.5 ps, S4 35.4 ps, band ends to steering
+80.9 ps at SS). The clock report was not run again, and runs/clock_tree.txt
+is that of store-3. The top's
 whole run, ``signoff run signoff/djd_decoder.toml -j 6 --out
 build/signoff/store4`` (without ``--record``), had passed every item that
 had ended when this record was written, 25 items from lock to IR, with DRC

@@ -34,7 +34,7 @@ has a record in [runs/](runs/runs.rst), and sign-off excerpts are in
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: setup +46.0 ps, hold +5.0 ps at FF (sign-off slack items) | release-3, store-4 |
-| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 31.6 ps, all 46 groups met (flat timing at SS) | store-3 |
+| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 80.9 ps, all 46 groups met (flat timing at SS; 31.6 ps in store-3) | store-4 |
 | throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (492 slots for 492 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload) | commit 90ea584 |
 | traceback against whole-read traceback | equal | sequence-derived reads: 1 of 10,000 differ (model, seeds 1 to 5; read 833 of seed 5), 0 of 16 (bench); 31 seam reads equal; random scores: 5,497 of 13,320 reads of 82 diagonals or more differ | store-a |
 | size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,175 standard cells after routing (check-vt count) | store-3 |
@@ -65,8 +65,8 @@ L = 44, which needs a third trace unit that was not built (the
 specification, section 9.4). The top's whole sign-off of store-4 had
 no verdict at hand-in (DRC and mutants still running; mutants passed in
 continuous integration on commit 61e93e2), and that of store-3 was stopped
-in DRC (137 of 397 windows run). Flat timing and the clock report were run
-on store-3, not store-4. No `make signoff` from a clean checkout was run
+in DRC (137 of 397 windows run). The clock report was run on store-3, not
+store-4; flat timing passed on both. No `make signoff` from a clean checkout was run
 for these commits, and no release 1.1 was made, so `check-layout-once` has
 run only on copies of earlier layouts and in its self-test. The earliest cycles of the
 table commit's acknowledge and of LOADED are still not specified, so top
