@@ -138,8 +138,9 @@ module djd_model_check;
 
   // The first read is case 1 of the second design review: with 64-diagonal
   // windows the joint shift from diagonal 62 to 64 was emitted twice (ACGG).
-  // The others put the shift across the segment edges at 41 and 82, and the
-  // near-tie beside it, at every switch from 19 to 23 and 39 to 43.
+  // The others put the shift across the first two segment edges (30 and 60),
+  // and the near-tie beside it, at every switch within two of each edge's
+  // centre (13 to 17 and 28 to 32).
   task automatic check_seam(output bit ok);
     bit read_ok;
     int reads;

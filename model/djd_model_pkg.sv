@@ -14,8 +14,8 @@ package djd_model_pkg;
   localparam int MODEL_TILES       = MODEL_BAND / MODEL_CELLS;
   localparam int MODEL_STATES      = 16;
   localparam int MODEL_CODES       = 7;
-  localparam int MODEL_SEGMENT     = 41;
-  localparam int MODEL_CONVERGENCE = 40;
+  localparam int MODEL_SEGMENT     = 30;
+  localparam int MODEL_CONVERGENCE = 44;
   localparam int MODEL_LO_START    = -(MODEL_BAND / 2 - 1);
   localparam int MODEL_MAX_FRAMES  = 32767;
 
