@@ -41,9 +41,9 @@ package djd_pkg;
   // Traceback and scan
   // --------------------------------------------------------------------------
 
-  localparam int SEGMENT        = 41;
-  localparam int CONVERGENCE    = 40;
-  localparam int TRACE_DEPTH    = 42;
+  localparam int SEGMENT        = 30;
+  localparam int CONVERGENCE    = 44;
+  localparam int TRACE_DEPTH    = 38;
   localparam int STORE_DEPTH    = 170;
   localparam int STORE_INDEX_W  = 8;
   localparam int NUMBER_W       = 9;

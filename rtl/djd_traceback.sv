@@ -41,7 +41,7 @@ module djd_traceback
   output logic [15:0]             score
 );
 
-  localparam int UNITS       = 2;
+  localparam int UNITS       = 3;
   localparam int COUNT_W     = $clog2(TRACE_DEPTH + 1);
   localparam int CAPTURE_AGE = 4;
   localparam int GROUPS      = TB_MACROS / 3;
@@ -249,30 +249,41 @@ module djd_traceback
     logic                     final_trace;
   } request_t;
 
+  function automatic logic [1:0] unit_after(logic [1:0] unit);
+    return (unit == 2'(UNITS - 1)) ? 2'd0 : unit + 2'd1;
+  endfunction
+
   slot_tag_t  ending;
   logic       capture;
   request_t   request;
   logic       request_pending;
-  logic       request_unit;
+  logic [1:0] request_unit;
   logic [NUMBER_W-1:0] emitted_to;
   logic       dispatch;
   logic       unit_idle [UNITS];
+  logic       unit_taken [UNITS];
 
   assign ending   = slot_history[CAPTURE_AGE-1];
   assign capture  = advance & (phase == 2'd3) & ending.run & (ending.last | ending.segment_end);
   assign dispatch = request_pending & unit_idle[request_unit];
 
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      unit_taken[unit] = dispatch & (request_unit == 2'(unit));
+    end
+  end
+
   // For the sequencer's capture hold: the waiting request stays in the
   // register, or the unit of the next request is still tracing.
   assign request_blocked = request_pending & ~unit_idle[request_unit];
-  assign next_unit_busy  = ~unit_idle[request_unit ^ request_pending];
+  assign next_unit_busy  = ~unit_idle[request_pending ? unit_after(request_unit) : request_unit];
 
   // A segment trace emits the SEGMENT diagonals after the last one emitted,
   // and the final trace everything up to D.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
-      request_unit    <= 1'b0;
+      request_unit    <= '0;
       emitted_to      <= '0;
     end else begin
       if (capture) begin
@@ -282,7 +293,7 @@ module djd_traceback
         request_pending <= 1'b0;
       end
       if (dispatch) begin
-        request_unit <= ~request_unit;
+        request_unit <= unit_after(request_unit);
       end
     end
   end
@@ -302,13 +313,15 @@ module djd_traceback
   // Trace units
   // --------------------------------------------------------------------------
 
+  // A step reads in one cycle and decides in the next from the read data.
+  // HOLD keeps a decided code while the step waits to emit.
   typedef enum logic [2:0] {
-    UNIT_IDLE   = 3'd0,
-    UNIT_WAIT   = 3'd1,
-    UNIT_READ   = 3'd2,
-    UNIT_SELECT = 3'd3,
-    UNIT_STEP   = 3'd4,
-    UNIT_DONE   = 3'd5
+    UNIT_IDLE = 3'd0,
+    UNIT_WAIT = 3'd1,
+    UNIT_READ = 3'd2,
+    UNIT_STEP = 3'd3,
+    UNIT_HOLD = 3'd4,
+    UNIT_DONE = 3'd5
   } unit_state_t;
 
   unit_state_t              unit_state    [UNITS];
@@ -321,7 +334,8 @@ module djd_traceback
   logic [NUMBER_W-1:0]      last_index    [UNITS];
   logic               final_trace   [UNITS];
   logic [15:0]        trace_score   [UNITS];
-  logic [2:0]         code          [UNITS];
+  logic [2:0]         held_code     [UNITS];
+  logic               outside       [UNITS];
   logic               shift_newer   [UNITS];
   logic               shift_older   [UNITS];
   logic [1:0]         stack         [UNITS][TRACE_DEPTH];
@@ -331,18 +345,23 @@ module djd_traceback
   logic [15:0]        send_score    [UNITS];
 
   // --------------------------------------------------------------------------
-  // Code and shift selection
+  // Code selection
   // --------------------------------------------------------------------------
 
-  // At most one unit reads in a cycle, so one code select serves both. The
-  // code's place in the word is registered in the read cycle.
-  logic       read_unit;
-  logic       select_unit;
+  // One read a cycle, so one code select serves every unit. The code's place
+  // in the word is registered in the read cycle.
+  logic [1:0] read_unit;
   logic [7:0] code_select;
   logic [2:0] code_read;
 
-  assign read_unit   = (unit_state[1] == UNIT_READ);
-  assign select_unit = (unit_state[1] == UNIT_SELECT);
+  always_comb begin
+    read_unit = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit_state[unit] == UNIT_READ) begin
+        read_unit = 2'(unit);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     code_select <= code_slot(cell_position[read_unit], cell_state[read_unit]);
@@ -363,6 +382,10 @@ module djd_traceback
   // Step rules
   // --------------------------------------------------------------------------
 
+  // Every next cell and its word are formed from the unit's registers for
+  // each code, so the read data only selects among them.
+  logic [2:0] code          [UNITS];
+  logic       deciding      [UNITS];
   logic       joint_step    [UNITS];
   logic       origin_step   [UNITS];
   logic       step_stops    [UNITS];
@@ -375,28 +398,53 @@ module djd_traceback
   logic [8:0]               next_word     [UNITS];
   logic [5:0] next_position [UNITS];
   logic [3:0] next_state    [UNITS];
+  logic [8:0] step_word     [UNITS][8];
+  logic [5:0] joint_position  [UNITS];
+  logic [5:0] tpl_position    [UNITS];
+  logic [5:0] cpl_position    [UNITS];
+  logic       joint_stops     [UNITS];
+  logic       single_stops    [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
+      deciding[unit]       = (unit_state[unit] == UNIT_STEP) | (unit_state[unit] == UNIT_HOLD);
+      code[unit]           = (unit_state[unit] == UNIT_HOLD) ? held_code[unit]
+                           : (outside[unit] ? 3'd0 : code_read);
+
+      joint_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]) + 6'(shift_older[unit]);
+      tpl_position[unit]   = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]);
+      cpl_position[unit]   = cell_position[unit] + 6'(shift_newer[unit]);
+      joint_stops[unit]    = below(cell_index[unit] - NUMBER_W'(2), first_index[unit]);
+      single_stops[unit]   = below(cell_index[unit] - NUMBER_W'(1), first_index[unit]);
+
+      step_word[unit][0] = word_back(cell_word[unit], 6) + 9'(code_word(joint_position[unit], cell_state[unit]));
+      for (int joint = 1; joint <= 4; joint++) begin
+        step_word[unit][joint] = word_back(cell_word[unit], 6)
+                               + 9'(code_word(joint_position[unit], {2'(joint - 1), cell_state[unit][3:2]}));
+      end
+      step_word[unit][5] = word_back(cell_word[unit], 3) + 9'(code_word(tpl_position[unit], cell_state[unit]));
+      step_word[unit][6] = word_back(cell_word[unit], 3) + 9'(code_word(cpl_position[unit], cell_state[unit]));
+      step_word[unit][7] = step_word[unit][6];
+
       joint_step[unit]  = (code[unit] <= 3'd4);
       origin_step[unit] = (code[unit] == 3'd7);
       next_index[unit]  = cell_index[unit] - (joint_step[unit] ? NUMBER_W'(2) : NUMBER_W'(1));
       next_store[unit]  = joint_step[unit] ? store_back(cell_store[unit], 2) : store_back(cell_store[unit], 1);
       next_word[unit]   = joint_step[unit] ? word_back(cell_word[unit], 6) : word_back(cell_word[unit], 3);
-      step_stops[unit]  = origin_step[unit] | below(next_index[unit], first_index[unit]);
+      step_stops[unit]  = origin_step[unit] | (joint_step[unit] ? joint_stops[unit] : single_stops[unit]);
       step_emits[unit]  = ~below(last_index[unit], cell_index[unit]);
       push_newer[unit]  = step_emits[unit] & (code[unit] != 3'd0) & (joint_step[unit] | origin_step[unit]);
       push_older[unit]  = step_emits[unit] & origin_step[unit];
 
       // A step that emits waits until the unit's previous bases are sent.
-      step_go[unit]     = (unit_state[unit] == UNIT_STEP) & ~(push_newer[unit] & sending[unit]);
+      step_go[unit]     = deciding[unit] & ~(push_newer[unit] & sending[unit]);
 
       if (code[unit] == 3'd5) begin
-        next_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]);
+        next_position[unit] = tpl_position[unit];
       end else if (code[unit] == 3'd6) begin
-        next_position[unit] = cell_position[unit] + 6'(shift_newer[unit]);
+        next_position[unit] = cpl_position[unit];
       end else begin
-        next_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]) + 6'(shift_older[unit]);
+        next_position[unit] = joint_position[unit];
       end
 
       if (joint_step[unit] & (code[unit] != 3'd0)) begin
@@ -408,34 +456,81 @@ module djd_traceback
   end
 
   // --------------------------------------------------------------------------
-  // Read port
+  // Read arbitration
   // --------------------------------------------------------------------------
 
-  // Unit 0 owns the cycles of phases 0 and 1, unit 1 those of phases 2 and
-  // 3. A unit reads only a bank that the writer leaves free in that cycle.
-  // The writer writes word w of a diagonal in phase w + 2 and nothing in
-  // phase 1, so each unit finds either bank free in one of its two cycles.
-  logic [1:0] owner_phase;
-  logic       owner;
+  // One read a cycle goes to the oldest trace that wants one, whose bank the
+  // writer leaves free in the read cycle, and that has not read in the slot
+  // of the read cycle. Each unit so reads at most once a slot, which keeps
+  // the two older traces at a step a slot and the youngest at one in two
+  // slots whatever banks they need.
   logic       want         [UNITS];
   logic [8:0] want_word    [UNITS];
   logic       want_bank    [UNITS];
+  logic       eligible     [UNITS];
   logic       issue        [UNITS];
+  logic       slot_read    [UNITS];
+  logic       older        [UNITS][UNITS];
+  logic       new_slot;
+  logic [1:0] issue_unit;
+  logic       issue_any;
 
-  assign owner_phase = phase + 2'd1;
-  assign owner       = owner_phase[1];
+  assign new_slot = (phase == 2'd3);
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (unit_state[unit] == UNIT_STEP) begin
+      if (deciding[unit]) begin
         want[unit]      = step_go[unit] & ~step_stops[unit];
-        want_word[unit] = next_word[unit] + 9'(code_word(next_position[unit], next_state[unit]));
+        want_word[unit] = step_word[unit][code[unit]];
       end else begin
         want[unit]      = (unit_state[unit] == UNIT_WAIT);
         want_word[unit] = cell_word[unit] + 9'(code_word(cell_position[unit], cell_state[unit]));
       end
       want_bank[unit] = want_word[unit][0];
-      issue[unit]     = want[unit] & (owner == unit[0]) & ~(write_next & (write_next_bank == want_bank[unit]));
+      eligible[unit]  = want[unit] & ~(slot_read[unit] & ~new_slot)
+                      & ~(write_next & (write_next_bank == want_bank[unit]));
+    end
+
+    for (int unit = 0; unit < UNITS; unit++) begin
+      issue[unit] = eligible[unit];
+      for (int other = 0; other < UNITS; other++) begin
+        if (other != unit && eligible[other] && older[other][unit]) begin
+          issue[unit] = 1'b0;
+        end
+      end
+    end
+
+    issue_any  = 1'b0;
+    issue_unit = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (issue[unit]) begin
+        issue_any  = 1'b1;
+        issue_unit = 2'(unit);
+      end
+    end
+  end
+
+  // A unit that takes a request becomes younger than every other.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        slot_read[unit] <= 1'b0;
+        for (int other = 0; other < UNITS; other++) begin
+          older[unit][other] <= (unit < other);
+        end
+      end
+    end else begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        slot_read[unit] <= issue[unit] | (slot_read[unit] & ~new_slot);
+        if (unit_taken[unit]) begin
+          for (int other = 0; other < UNITS; other++) begin
+            if (other != unit) begin
+              older[unit][other] <= 1'b0;
+              older[other][unit] <= 1'b1;
+            end
+          end
+        end
+      end
     end
   end
 
@@ -445,9 +540,9 @@ module djd_traceback
       read_bank    <= 1'b0;
       read_address <= '0;
     end else begin
-      read_enable  <= issue[owner];
-      read_bank    <= want_bank[owner];
-      read_address <= want_word[owner][8:1];
+      read_enable  <= issue_any;
+      read_bank    <= want_bank[issue_unit];
+      read_address <= want_word[issue_unit][8:1];
     end
   end
 
@@ -455,9 +550,12 @@ module djd_traceback
   // Unit sequence
   // --------------------------------------------------------------------------
 
+  // A unit takes its next request in the cycle after its last step, while
+  // its bases pass to the output.
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      unit_idle[unit] = (unit_state[unit] == UNIT_IDLE);
+      unit_idle[unit] = (unit_state[unit] == UNIT_IDLE)
+                      | ((unit_state[unit] == UNIT_DONE) & ~sending[unit]);
     end
   end
 
@@ -474,63 +572,65 @@ module djd_traceback
         last_index[unit]    <= '0;
         final_trace[unit]   <= 1'b0;
         trace_score[unit]   <= '0;
-        code[unit]          <= '0;
+        held_code[unit]     <= '0;
+        outside[unit]       <= 1'b0;
         shift_newer[unit]   <= 1'b0;
         shift_older[unit]   <= 1'b0;
       end
     end else begin
       for (int unit = 0; unit < UNITS; unit++) begin
-        case (unit_state[unit])
-          UNIT_IDLE: begin
-            if (dispatch && request_unit == unit[0]) begin
-              cell_index[unit]    <= request.diagonal;
-              cell_store[unit]    <= request.store;
-              cell_word[unit]     <= 9'(request.store) + 9'({request.store, 1'b0});
-              cell_position[unit] <= request.start.position;
-              cell_state[unit]    <= request.start.state;
-              first_index[unit]   <= request.first;
-              last_index[unit]    <= request.last;
-              final_trace[unit]   <= request.final_trace;
-              trace_score[unit]   <= request.start.metric;
-              unit_state[unit]    <= request.start.valid ? UNIT_WAIT : UNIT_DONE;
-            end
-          end
-          UNIT_WAIT: begin
-            if (issue[unit]) begin
-              unit_state[unit] <= UNIT_READ;
-            end
-          end
-          UNIT_READ: begin
-            unit_state[unit] <= UNIT_SELECT;
-          end
-          UNIT_SELECT: begin
-            code[unit]        <= (cell_position[unit] < 6'(BAND)) ? code_read : 3'd0;
-            shift_newer[unit] <= history_shift(store_back(cell_store[unit], 1));
-            shift_older[unit] <= history_shift(store_back(cell_store[unit], 2));
-            unit_state[unit]  <= UNIT_STEP;
-          end
-          UNIT_STEP: begin
-            if (step_go[unit]) begin
-              cell_index[unit]    <= next_index[unit];
-              cell_store[unit]    <= next_store[unit];
-              cell_word[unit]     <= next_word[unit];
-              cell_position[unit] <= next_position[unit];
-              cell_state[unit]    <= next_state[unit];
-              if (step_stops[unit]) begin
-                unit_state[unit] <= UNIT_DONE;
-              end else if (issue[unit]) begin
+        if (unit_taken[unit]) begin
+          cell_index[unit]    <= request.diagonal;
+          cell_store[unit]    <= request.store;
+          cell_word[unit]     <= 9'(request.store) + 9'({request.store, 1'b0});
+          cell_position[unit] <= request.start.position;
+          cell_state[unit]    <= request.start.state;
+          first_index[unit]   <= request.first;
+          last_index[unit]    <= request.last;
+          final_trace[unit]   <= request.final_trace;
+          trace_score[unit]   <= request.start.metric;
+          unit_state[unit]    <= request.start.valid ? UNIT_WAIT : UNIT_DONE;
+        end else begin
+          case (unit_state[unit])
+            UNIT_WAIT: begin
+              if (issue[unit]) begin
                 unit_state[unit] <= UNIT_READ;
-              end else begin
-                unit_state[unit] <= UNIT_WAIT;
               end
             end
-          end
-          default: begin
-            if (!sending[unit]) begin
-              unit_state[unit] <= UNIT_IDLE;
+            UNIT_READ: begin
+              outside[unit]     <= (cell_position[unit] >= 6'(BAND));
+              shift_newer[unit] <= history_shift(store_back(cell_store[unit], 1));
+              shift_older[unit] <= history_shift(store_back(cell_store[unit], 2));
+              unit_state[unit]  <= UNIT_STEP;
             end
-          end
-        endcase
+            UNIT_STEP, UNIT_HOLD: begin
+              held_code[unit] <= code[unit];
+              if (step_go[unit]) begin
+                cell_index[unit]    <= next_index[unit];
+                cell_store[unit]    <= next_store[unit];
+                cell_word[unit]     <= next_word[unit];
+                cell_position[unit] <= next_position[unit];
+                cell_state[unit]    <= next_state[unit];
+                if (step_stops[unit]) begin
+                  unit_state[unit] <= UNIT_DONE;
+                end else if (issue[unit]) begin
+                  unit_state[unit] <= UNIT_READ;
+                end else begin
+                  unit_state[unit] <= UNIT_WAIT;
+                end
+              end else begin
+                unit_state[unit] <= UNIT_HOLD;
+              end
+            end
+            UNIT_DONE: begin
+              if (!sending[unit]) begin
+                unit_state[unit] <= UNIT_IDLE;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
       end
     end
   end
@@ -541,8 +641,8 @@ module djd_traceback
 
   // Bases are pushed newest first while tracing backward and popped in
   // forward order. The origin pushes its newer base ahead of the older one.
-  // Units send in the order of their requests, which alternate.
-  logic output_unit;
+  // Units send in the order of their requests, which go round the units.
+  logic [1:0] output_unit;
   logic output_free;
   logic pop_base;
   logic pop_end;
@@ -558,8 +658,8 @@ module djd_traceback
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      popped[unit] = pop_base & (output_unit == unit[0]);
-      closed[unit] = (pop_end | pop_skip) & (output_unit == unit[0]);
+      popped[unit] = pop_base & (output_unit == 2'(unit));
+      closed[unit] = (pop_end | pop_skip) & (output_unit == 2'(unit));
     end
   end
 
@@ -605,7 +705,7 @@ module djd_traceback
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_unit <= 1'b0;
+      output_unit <= '0;
       base_valid  <= 1'b0;
       base        <= '0;
       end_valid   <= 1'b0;
@@ -626,7 +726,7 @@ module djd_traceback
         score <= send_score[output_unit];
       end
       if (pop_end || pop_skip) begin
-        output_unit <= ~output_unit;
+        output_unit <= unit_after(output_unit);
       end
     end
   end
@@ -638,11 +738,14 @@ module djd_traceback
   // The run slot of diagonal m is held while a trace in progress or waiting
   // still needs diagonal m - 170, which that slot's shift would overwrite.
   logic unit_needs [UNITS];
+  logic any_needs;
 
   always_comb begin
+    any_needs = request_pending & ~below(next_diagonal - NUMBER_W'(STORE_DEPTH), request.first);
     for (int unit = 0; unit < UNITS; unit++) begin
       unit_needs[unit] = (unit_state[unit] != UNIT_IDLE) & (unit_state[unit] != UNIT_DONE)
                        & ~below(next_diagonal - NUMBER_W'(STORE_DEPTH), first_index[unit]);
+      any_needs = any_needs | unit_needs[unit];
     end
   end
 
@@ -650,8 +753,7 @@ module djd_traceback
     if (!rst_n) begin
       store_hold <= 1'b0;
     end else begin
-      store_hold <= unit_needs[0] | unit_needs[1]
-                  | (request_pending & ~below(next_diagonal - NUMBER_W'(STORE_DEPTH), request.first));
+      store_hold <= any_needs;
     end
   end
 
