@@ -449,9 +449,15 @@ module djd_tb;
 
   // These look inside the design, so only the local RTL build defines
   // DJD_TB_PROBES. Netlist and mutant builds leave them out.
+  localparam int TRACE_UNITS = 3;
+
+  // Store words W = 2 address + bank that the traces of a bank read may read
+  bit   bank_words [int];
   int   bank_expected   = -1;
   int   bank_reads      = 0;
-  int   bank_both_units = 0;
+  int   bank_off_reads  = 0;
+  int   bank_two_units  = 0;
+  int   bank_all_units  = 0;
   bit   hold_watch      = 1'b0;
   bit   hold_force      = 1'b0;
   int   hold_decisions  = 0;
@@ -459,17 +465,25 @@ module djd_tb;
 `ifdef DJD_TB_PROBES
   localparam bit PROBES = 1'b1;
 
+  // Unit state 0 is idle
   always @(posedge clk) begin
+    int tracing;
+    int word;
     if (rst_n && bank_expected >= 0) begin
       if (dut.u_traceback.read_enable) begin
         bank_reads++;
-        if (dut.u_traceback.read_bank !== 1'(bank_expected))
-          report_error($sformatf("trace read from bank %b at address %0d, bank %0d predicted",
+        word = 2 * int'(dut.u_traceback.read_address) + int'(dut.u_traceback.read_bank);
+        if (dut.u_traceback.read_bank !== 1'(bank_expected)) bank_off_reads++;
+        if (!bank_words.exists(word))
+          report_error($sformatf("trace read from bank %b at address %0d (store index %0d, word %0d), predicted for no cell that a trace reads",
                                  dut.u_traceback.read_bank, dut.u_traceback.read_address,
-                                 bank_expected));
+                                 word / 3, word % 3));
       end
-      if (dut.u_traceback.unit_state[0] != 3'd0 && dut.u_traceback.unit_state[1] != 3'd0)
-        bank_both_units++;
+      tracing = 0;
+      for (int unit = 0; unit < $size(dut.u_traceback.unit_state); unit++)
+        if (dut.u_traceback.unit_state[unit] != 3'd0) tracing++;
+      if (tracing >= 2) bank_two_units++;
+      if (tracing == TRACE_UNITS) bank_all_units++;
     end
   end
 
@@ -487,9 +501,29 @@ module djd_tb;
                                dut.u_sequencer.store_hold, dut.u_sequencer.capture_slot));
     end
   end
+
+  function automatic int probe_units();
+    return $size(dut.u_traceback.unit_state);
+  endfunction
 `else
   localparam bit PROBES = 1'b0;
+
+  function automatic int probe_units();
+    return 0;
+  endfunction
 `endif
+
+  // A run that watches the holds must have seen slot decisions
+  task automatic report_holds();
+    if (!PROBES) begin
+      $display("note: built without DJD_TB_PROBES, so trace banks and holds were not observed");
+    end else begin
+      $display("%0d slot decisions checked for traceback holds with the output ready",
+               hold_decisions);
+      if (hold_decisions == 0) report_error("no slot decision seen by the hold probe");
+    end
+    hold_decisions = 0;
+  endtask
 
   // --------------------------------------------------------------------------
   // Reads
@@ -913,10 +947,13 @@ module djd_tb;
     void'($value$plusargs("output_gap=%d", workload_gap_pct));
     likelihood_table(words);
     bring_up(words);
+    hold_watch = (workload_gap_pct == 0);
     diagonal_cost(1'b0, derived_slots, derived_diagonals);
     stay_table(words);
     load_table(words);
     diagonal_cost(1'b1, stay_slots, stay_diagonals);
+    if (hold_watch) report_holds();
+    hold_watch = 1'b0;
     derived_cost = 4.0 * real'(derived_slots) / real'(derived_diagonals);
     stay_cost = 4.0 * real'(stay_slots) / real'(stay_diagonals);
     $display("FIGURE diagonal_cycles %0.2f", (derived_cost > stay_cost) ? derived_cost : stay_cost);
@@ -1789,6 +1826,7 @@ module djd_tb;
     longint diagonals;
     likelihood_table(words);
     bring_up(words);
+    hold_watch = 1'b1;
     differences = 0;
     diagonals = 0;
     for (int r = 0; r < sequence_reads; r++) begin
@@ -1805,6 +1843,8 @@ module djd_tb;
       end
     end
     wait_idle(40000);
+    hold_watch = 1'b0;
+    report_holds();
     $display("%0d sequence-derived reads of %0d diagonals in all", sequence_reads, diagonals);
     $display("FIGURE sequence_reads %0d", sequence_reads);
     $display("FIGURE segmented_not_whole %0d", differences);
@@ -1814,33 +1854,78 @@ module djd_tb;
   // Back-to-back reads around the segment sizes
   // --------------------------------------------------------------------------
 
-  // Every final diagonal from a whole-read trace below e(0) to two segment
-  // traces past e(1), derived reads on even D and random frames on odd D
+  // Every final diagonal from D = e(0) - S/2 to e(1) + S/3, derived reads on
+  // even D and random frames on odd D. The read ends fall at every offset of
+  // a segment and at every offset after the start of a read's last segment
+  // trace, in reads of one, two and three traces. +lengths_first=N and
+  // +lengths_last=N narrow the sweep, to see its coverage checks fail.
   task automatic test_lengths();
     table_t words;
     int first;
     int last;
+    int traces;
+    int offset;
+    bit segment_offsets[SEGMENT_LENGTH];
+    bit trace_offsets[SEGMENT_LENGTH + 1];
+    int trace_reads[TRACE_UNITS + 1];
+    segment_offsets = '{default: 1'b0};
+    trace_offsets = '{default: 1'b0};
+    trace_reads = '{default: 0};
     likelihood_table(words);
     bring_up(words);
-    first = trace_start(0) - 5;
-    last = trace_start(1) + 9;
-    for (int final_diagonal = first; final_diagonal <= last; final_diagonal++)
+    hold_watch = 1'b1;
+    first = trace_start(0) - SEGMENT_LENGTH / 2;
+    last = trace_start(1) + SEGMENT_LENGTH / 3;
+    void'($value$plusargs("lengths_first=%d", first));
+    void'($value$plusargs("lengths_last=%d", last));
+    for (int final_diagonal = first; final_diagonal <= last; final_diagonal++) begin
       send_read_ending_on(final_diagonal, final_diagonal % 2 == 0);
+      traces = expect_queue[$].trace_start.size();
+      segment_offsets[final_diagonal % SEGMENT_LENGTH] = 1'b1;
+      if (traces >= 2) begin
+        offset = final_diagonal - trace_start(traces - 2);
+        if (offset >= 1 && offset <= SEGMENT_LENGTH) trace_offsets[offset] = 1'b1;
+      end
+      if (traces <= TRACE_UNITS) trace_reads[traces]++;
+    end
     wait_idle(60000);
-    $display("reads with D = %0d to %0d back to back", first, last);
+    hold_watch = 1'b0;
+    $display("reads with D = %0d to %0d back to back, %0d of one trace, %0d of two and %0d of three",
+             first, last, trace_reads[1], trace_reads[2], trace_reads[3]);
+    report_holds();
+
+    // the sweep must reach every offset it is meant to
+    if (first > 60 || last < 110)
+      report_error($sformatf("lengths run covers D = %0d to %0d, not 60 to 110", first, last));
+    foreach (segment_offsets[k])
+      if (!segment_offsets[k])
+        report_error($sformatf("no read ends at offset %0d of a segment", k));
+    for (int k = 1; k <= SEGMENT_LENGTH; k++)
+      if (!trace_offsets[k])
+        report_error($sformatf("no read ends %0d diagonals after its last segment trace start", k));
+    for (int k = 1; k <= TRACE_UNITS; k++)
+      if (trace_reads[k] == 0)
+        report_error($sformatf("no read of %0d traces in the lengths run", k));
   endtask
 
   // --------------------------------------------------------------------------
   // One traceback bank for whole traces
   // --------------------------------------------------------------------------
 
-  // Reads whose best path keeps every trace on one bank (bank_read). The
-  // bench predicts that bank from the path's cells, the band positions of the
-  // model and the run-slot number of the read's diagonal 0, which counts
-  // from 0 after the core reset of the bring-up. Knobs for a bad input:
-  // +bank_error=1 predicts the other bank, +bank_reads=0 sends no read,
-  // +bank_turn=N moves the stays to another diagonal, and +hold_error=1
-  // holds the output for a long read while the hold probe takes it as ready.
+  // Reads whose best path keeps every cell in one bank (bank_read). The
+  // bench predicts the store word of every cell that a trace reads from the
+  // path, the band positions of the model and the run-slot number of the
+  // read's diagonal 0, which counts from 0 after the core reset of the
+  // bring-up, and every trace read must be one of those words.
+  //
+  // A read with stays at frame turn ends on D = 2 turn + 22. Turns 41 and 56
+  // end it one diagonal after its last segment trace starts, and 57 three
+  // after, so that the final trace starts while the two segment traces
+  // before it are still stepping, and all three units read the one bank at
+  // once. Knobs for a bad input: +bank_error=1 predicts the other bank,
+  // +bank_reads=0 sends no read, +bank_turn=N moves the stays to another
+  // diagonal in every read, and +hold_error=1 holds the output for a long
+  // read while the hold probe takes it as ready.
   task automatic test_bank();
     table_t words;
     frame_t template_frames[$];
@@ -1849,31 +1934,36 @@ module djd_tb;
     int cell_i[$];
     int cell_j[$];
     int cell_state[$];
-    int turns[2];
+    int turns[3];
     int reads;
     int bank_error;
     int hold_error;
+    int turn;
     int first_number;
     int predicted;
+    int off_starts;
     int total_reads;
     int final_diagonal;
     expected_read expected;
 
-    turns = '{60, 59};
-    reads = 2;
+    turns = '{56, 41, 57};
+    reads = 3;
     bank_error = 0;
     hold_error = 0;
     void'($value$plusargs("bank_reads=%d", reads));
     void'($value$plusargs("bank_error=%d", bank_error));
     void'($value$plusargs("hold_error=%d", hold_error));
-    if ($value$plusargs("bank_turn=%d", turns[0])) turns[1] = turns[0];
+    if ($value$plusargs("bank_turn=%d", turn)) turns = '{turn, turn, turn};
     bank_table(words);
     bring_up(words);
+    if (PROBES && probe_units() != TRACE_UNITS)
+      report_error($sformatf("the design has %0d trace units, %0d expected", probe_units(),
+                             TRACE_UNITS));
     hold_watch = 1'b1;
     first_number = 0;
     total_reads = 0;
 
-    for (int r = 0; r < reads && r < 2; r++) begin
+    for (int r = 0; r < reads && r < 3; r++) begin
       bank_read(turns[r], template_frames, complement_frames, bases, cell_i, cell_j, cell_state);
       send_read(template_frames, complement_frames);
       expected = expect_queue[$];
@@ -1883,44 +1973,74 @@ module djd_tb;
       if (expected.bases != bases || expected.ideal_bases != bases)
         report_error($sformatf("bank read %0d: model gives %s, the path %s", r,
                                base_string(expected.bases, 1000), base_string(bases, 1000)));
-      if (expected.trace_start.size() != 3)
-        report_error($sformatf("bank read %0d: %0d traces in the model, 3 intended", r,
-                               expected.trace_start.size()));
-      foreach (expected.trace_start[t])
-        foreach (cell_i[c])
-          if (cell_i[c] + cell_j[c] == expected.trace_start[t]
-              && (!expected.trace_best[t].valid
-                  || int'(expected.trace_best[t].position) != cell_i[c] - expected.lo[expected.trace_start[t]]
-                  || int'(expected.trace_best[t].state) != cell_state[c]))
-            report_error($sformatf("bank read %0d: trace %0d starts off the path on diagonal %0d", r, t,
-                                   expected.trace_start[t]));
+      if (expected.trace_start.size() < TRACE_UNITS)
+        report_error($sformatf("bank read %0d: %0d traces in the model, at least %0d intended", r,
+                               expected.trace_start.size(), TRACE_UNITS));
 
       // every cell of the path in one bank
       predicted = -1;
+      bank_words.delete();
       foreach (cell_i[c]) begin
         int diagonal;
         int position;
-        int bank;
+        int word;
         diagonal = cell_i[c] + cell_j[c];
         position = cell_i[c] - expected.lo[diagonal];
-        bank = ((first_number + diagonal) % STORE_LENGTH + store_word(position, cell_state[c])) % 2;
-        if (predicted < 0) predicted = bank;
-        else if (bank != predicted)
+        word = 3 * ((first_number + diagonal) % STORE_LENGTH) + store_word(position, cell_state[c]);
+        if (predicted < 0) predicted = word % 2;
+        else if (word % 2 != predicted)
           report_error($sformatf("bank read %0d: cell (%0d, %0d) at p = %0d in bank %0d, not %0d", r,
-                                 cell_i[c], cell_j[c], position, bank, predicted));
+                                 cell_i[c], cell_j[c], position, word % 2, predicted));
+        bank_words[word ^ bank_error] = 1'b1;
+      end
+
+      // Segment traces start on odd diagonals, where the path has a cell only
+      // between its two stays. Elsewhere the start is the band best beside
+      // the path, which the trace reads once before it steps onto the path.
+      off_starts = 0;
+      foreach (expected.trace_start[t]) begin
+        djd_model_pkg::djd_entry_t best;
+        bit on_path;
+        int word;
+        best = expected.trace_best[t];
+        on_path = 1'b0;
+        foreach (cell_i[c])
+          if (cell_i[c] + cell_j[c] == expected.trace_start[t]) begin
+            on_path = 1'b1;
+            if (!best.valid || int'(best.position) != cell_i[c] - expected.lo[expected.trace_start[t]]
+                || int'(best.state) != cell_state[c])
+              report_error($sformatf("bank read %0d: trace %0d starts off the path on diagonal %0d",
+                                     r, t, expected.trace_start[t]));
+          end
+        if (!on_path) begin
+          if (!best.valid)
+            report_error($sformatf("bank read %0d: trace %0d starts from no valid cell", r, t));
+          word = 3 * ((first_number + expected.trace_start[t]) % STORE_LENGTH)
+                 + store_word(best.position, best.state);
+          if (word % 2 != predicted) off_starts++;
+          bank_words[word ^ bank_error] = 1'b1;
+        end
       end
       if (bank_error != 0) predicted = 1 - predicted;
 
       bank_expected = predicted;
       bank_reads = 0;
-      bank_both_units = 0;
+      bank_off_reads = 0;
+      bank_two_units = 0;
+      bank_all_units = 0;
       wait_idle();
       bank_expected = -1;
       total_reads += bank_reads;
-      $display("bank read %0d (D = %0d, diagonal 0 at number %0d): %0d trace reads, bank %0d predicted, %0d cycles with both units tracing",
-               r, final_diagonal, first_number, bank_reads, predicted, bank_both_units);
-      if (PROBES && bank_both_units == 0)
-        report_error($sformatf("bank read %0d: the two trace units never traced at once", r));
+      $display("bank read %0d (D = %0d, %0d traces, diagonal 0 at number %0d): %0d trace reads, %0d on bank %0d and %0d on the start cells of the other, %0d cycles with two units tracing and %0d with all %0d",
+               r, final_diagonal, expected.trace_start.size(), first_number, bank_reads,
+               bank_reads - bank_off_reads, predicted, bank_off_reads, bank_two_units,
+               bank_all_units, TRACE_UNITS);
+      if (PROBES && bank_off_reads != off_starts)
+        report_error($sformatf("bank read %0d: %0d trace reads off bank %0d, %0d start cells predicted there",
+                               r, bank_off_reads, predicted, off_starts));
+      if (PROBES && bank_all_units == 0)
+        report_error($sformatf("bank read %0d: the %0d trace units never traced at once", r,
+                               TRACE_UNITS));
       first_number += final_diagonal + 1;
     end
 
@@ -1941,10 +2061,7 @@ module djd_tb;
     end
 
     hold_watch = 1'b0;
-    if (PROBES)
-      $display("%0d slot decisions checked for traceback holds with the output ready", hold_decisions);
-    else
-      $display("note: built without DJD_TB_PROBES, so trace banks and holds were not observed");
+    report_holds();
   endtask
 
   // --------------------------------------------------------------------------
