@@ -1060,6 +1060,7 @@ module djd_tb;
 
   task automatic test_stall();
     table_t words;
+    int accepted;
     typical_table(words);
     bring_up(words);
 
@@ -1095,14 +1096,21 @@ module djd_tb;
     stall_expected = 1'b0;
     wait_idle();
 
-    // output held while the frame buffers and the queues of read ends fill
+    // Output held while the frame buffers and the queues of read ends fill.
+    // The three trace units take the short reads, and the array runs on to
+    // the capture of the long read's first trace before the holds stop it,
+    // about 90 template frames in all. The long read leaves frames over once
+    // the 512-frame buffer is full, and the input must then stay closed.
     sink_stall = 1'b1;
     stall_expected = 1'b1;
     for (int r = 0; r < 8; r++) send_random_read(2 + r, 3 + r);
-    send_random_read(560, 540);
-    wait_cycles(3000);
-    if (source_queue[0].size() == 0)
-      report_error("the template input took over 512 frames during the output stall");
+    send_random_read(700, 680);
+    wait_cycles(2000);
+    accepted = source_sent[0];
+    wait_cycles(1000);
+    if (source_queue[0].size() == 0 || source_sent[0] != accepted)
+      report_error($sformatf("template input open during the output stall: %0d frames taken in its last 1000 cycles, %0d left",
+                             source_sent[0] - accepted, source_queue[0].size()));
     sink_stall = 1'b0;
     stall_expected = 1'b0;
     wait_idle();
