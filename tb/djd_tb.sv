@@ -846,9 +846,10 @@ module djd_tb;
 
   // Repeats of one read follow each other with no gap, so that their score
   // beats come one read period apart. The first read starts from an idle
-  // array and is left out. Where a read has an odd number of traces, its
-  // repeats alternate between the trace units, whose read cycles lie two
-  // cycles apart, so the span is taken over an even number of periods.
+  // array and is left out. Requests go to the trace units in turn, so where
+  // a read's trace count is not a multiple of three its repeats start on
+  // different units. The span is taken over three periods, after which the
+  // units come round again.
   task automatic read_span(frame_t template_frames[$], frame_t complement_frames[$],
                            int repeats, bit stays, output int span);
     score_cycles.delete();
@@ -866,22 +867,23 @@ module djd_tb;
   endtask
 
   // The two lengths differ by three segments, so that both reads end at the
-  // same offset in a segment with the same parity of traces, and whatever
+  // same offset in a segment with as many traces modulo three, and whatever
   // the end of a read costs is the same in both. The difference of their
   // spans then counts run slots alone, and must be one slot for each
   // diagonal of the difference.
   //
-  // Spans are counted in whole slots. Every step of a trace has a slot of
-  // its own, but its bank read takes the first of its unit's two cycles in
-  // which the bank is not written, so a score beat can move by one cycle
-  // with the writes around it. The last repeat, with no read after it, often
-  // ends a cycle early. A span more than a cycle away from whole slots is an
-  // error, because its rounding would then be a guess.
-  localparam int WORKLOAD_REPEATS = 4;
+  // Spans are counted in whole slots. A trace makes at most one step a
+  // slot, but its bank read waits for a cycle in which the bank is not
+  // written and no older trace reads, so a score beat can move by a cycle
+  // with the writes and reads around it. The last repeat, with no read after
+  // it, often ends a cycle early. A span more than a cycle away from whole
+  // slots is an error, because its rounding would then be a guess.
+  localparam int WORKLOAD_REPEATS = 5;
 
   // +output_gap=P holds the output for one stretch of 40P cycles in every
-  // 4000, to see the count fail. Random one-cycle gaps hold no slot, even at
-  // 95%, because these reads need about one beat in 150 cycles.
+  // 4000, to see the count fail. The trace units ride out stretches of 400
+  // cycles, and 800 (P = 20) hold slots. Random one-cycle gaps hold no slot,
+  // even at 95%, because these reads need about one beat in 150 cycles.
   int workload_gap_pct = 0;
   bit workload_gap_on  = 1'b0;
 
@@ -1008,8 +1010,8 @@ module djd_tb;
   // Once rule 1 makes the band follow the end of the complement, it shifts on
   // every diagonal and complement frame j stays at position Nc - 1 - j. With
   // 86 x 40 frames that lasts until the template end stops the band at
-  // diagonal 89, past e(0) = 80, where the first trace starts. The read
-  // ends on diagonal 124, past e(1) = 121, so that trace is a segment trace
+  // diagonal 89, past e(0) = 73, where the first trace starts. The read
+  // ends on diagonal 124, past e(1) = 103, so that trace is a segment trace
   // of its own.
   task automatic send_column_read(int position, int state);
     frame_t template_frames[$];
@@ -1726,6 +1728,7 @@ module djd_tb;
     int accepted;
     int edge_diagonal;
     int switch_frame;
+    int frames;
     int lengths[2];
     int starts[$];
     int mixed[$][2];
@@ -1733,7 +1736,9 @@ module djd_tb;
     // Near-ties beside the first two segment edges. The joint shift goes
     // from diagonal 2f - 2 to 2f, or 2f - 1 to 2f + 1 with a lead frame, so
     // switch frames f within two of edge / 2 give joint steps that end on,
-    // start from or step over the edge.
+    // start from or step over the edge. Each read ends past the start of the
+    // trace of the segment below the edge, which otherwise the final trace
+    // would cover without a seam.
     seam_table(words);
     bring_up(words);
     for (int lead = 0; lead <= 1; lead++)
@@ -1741,8 +1746,14 @@ module djd_tb;
         edge_diagonal = SEGMENT_LENGTH * segment;
         for (int offset = -2; offset <= 2; offset++) begin
           switch_frame = edge_diagonal / 2 + offset;
-          foreach (seam_ties[t])
-            send_seam_read(2 * switch_frame + 10 + 9 * t, switch_frame, seam_ties[t], lead);
+          frames = 2 * switch_frame + 10;
+          if (frames < trace_start(segment - 1) / 2 + 2) frames = trace_start(segment - 1) / 2 + 2;
+          foreach (seam_ties[t]) begin
+            send_seam_read(frames + 9 * t, switch_frame, seam_ties[t], lead);
+            if (expect_queue[$].trace_start.size() <= segment)
+              report_error($sformatf("seam read of %0d frames has no trace of its own for segment %0d",
+                                     frames + 9 * t, segment - 1));
+          end
         end
       end
     wait_idle(80000);
@@ -2098,6 +2109,35 @@ module djd_tb;
     wait_idle();
     if (reads_checked - checked != 3)
       report_error($sformatf("%0d reads checked, 3 sent", reads_checked - checked));
+
+    // the fullest reversal buffers
+    path_table(words);
+    load_table(words);
+    send_counted_read((SEGMENT_LENGTH + REGION_LENGTH) / 2 + 1);
+    send_stay_first_read((trace_start(1) + 1) / 2);
+    wait_idle();
+  endtask
+
+  // A whole-read trace of D = S + L - 2 takes (S + L) / 2 - 1 shifts and the
+  // origin's two bases. A read of n frames a strand with template frame 0
+  // doubled stays once at the origin and then shifts on every odd diagonal
+  // to D = 2n - 1. With D = e(1) its final trace covers the S + L diagonals
+  // from S up, and emits a shift on each of its (S + L) / 2 odd diagonals.
+  task automatic send_stay_first_read(int frames);
+    base_t path[$];
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    int starts[$];
+    random_sequence(frames + 1, path);
+    sequence_read(path, 60, 0, template_frames, complement_frames);
+    template_frames.push_front(template_frames[0]);
+    send_read(template_frames, complement_frames);
+    starts = '{trace_start(0), 2 * frames - 1};
+    if (expect_queue[$].bases != path || expect_queue[$].trace_start != starts)
+      report_error($sformatf("read of %0d frames with a stay at the origin: model gives %s from diagonals %s, intended %s from %s",
+                             frames, base_string(expect_queue[$].bases, 1000),
+                             number_list(expect_queue[$].trace_start), base_string(path, 1000),
+                             number_list(starts)));
   endtask
 
   // --------------------------------------------------------------------------
