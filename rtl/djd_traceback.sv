@@ -349,23 +349,11 @@ module djd_traceback
   // --------------------------------------------------------------------------
 
   // One read a cycle, so one code select serves every unit. The code's place
-  // in the word is registered in the read cycle.
-  logic [1:0] read_unit;
+  // in the word is registered with the read, and the code itself in the
+  // cycle after it.
   logic [7:0] code_select;
   logic [2:0] code_read;
-
-  always_comb begin
-    read_unit = '0;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      if (unit_state[unit] == UNIT_READ) begin
-        read_unit = 2'(unit);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    code_select <= code_slot(cell_position[read_unit], cell_state[read_unit]);
-  end
+  logic [2:0] code_taken;
 
   always_comb begin
     code_read = '0;
@@ -376,6 +364,10 @@ module djd_traceback
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    code_taken <= code_read;
   end
 
   // --------------------------------------------------------------------------
@@ -409,7 +401,7 @@ module djd_traceback
     for (int unit = 0; unit < UNITS; unit++) begin
       deciding[unit]       = (unit_state[unit] == UNIT_STEP) | (unit_state[unit] == UNIT_HOLD);
       code[unit]           = (unit_state[unit] == UNIT_HOLD) ? held_code[unit]
-                           : (outside[unit] ? 3'd0 : code_read);
+                           : (outside[unit] ? 3'd0 : code_taken);
 
       joint_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]) + 6'(shift_older[unit]);
       tpl_position[unit]   = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]);
@@ -460,35 +452,50 @@ module djd_traceback
   // --------------------------------------------------------------------------
 
   // One read a cycle goes to the oldest trace that wants one, whose bank the
-  // writer leaves free in the read cycle, and that has not read in the slot
-  // of the read cycle. Each unit so reads at most once a slot, which keeps
-  // the two older traces at a step a slot and the youngest at one in two
-  // slots whatever banks they need.
-  logic       want         [UNITS];
-  logic [8:0] want_word    [UNITS];
-  logic       want_bank    [UNITS];
-  logic       eligible     [UNITS];
-  logic       issue        [UNITS];
-  logic       slot_read    [UNITS];
-  logic       older        [UNITS][UNITS];
-  logic       new_slot;
+  // writer leaves free in that cycle, and that has not read in the slot.
+  // Each unit so reads at most once a slot, which keeps the two older traces
+  // at a step a slot and the youngest at one in two slots whatever banks
+  // they need. The read leaves in the cycle of the decision, so that a unit
+  // can read every other cycle, and the code is registered before it is used.
+  logic       want          [UNITS];
+  logic [8:0] want_word     [UNITS];
+  logic       want_bank     [UNITS];
+  logic [5:0] want_position [UNITS];
+  logic [3:0] want_state    [UNITS];
+  logic       eligible      [UNITS];
+  logic       issue         [UNITS];
+  logic       slot_read     [UNITS];
+  logic       older         [UNITS][UNITS];
+  logic       write_now;
+  logic       write_now_bank;
   logic [1:0] issue_unit;
   logic       issue_any;
 
-  assign new_slot = (phase == 2'd3);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_now      <= 1'b0;
+      write_now_bank <= 1'b0;
+    end else begin
+      write_now      <= write_next;
+      write_now_bank <= write_next_bank;
+    end
+  end
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       if (deciding[unit]) begin
-        want[unit]      = step_go[unit] & ~step_stops[unit];
-        want_word[unit] = step_word[unit][code[unit]];
+        want[unit]          = step_go[unit] & ~step_stops[unit];
+        want_word[unit]     = step_word[unit][code[unit]];
+        want_position[unit] = next_position[unit];
+        want_state[unit]    = next_state[unit];
       end else begin
-        want[unit]      = (unit_state[unit] == UNIT_WAIT);
-        want_word[unit] = cell_word[unit] + 9'(code_word(cell_position[unit], cell_state[unit]));
+        want[unit]          = (unit_state[unit] == UNIT_WAIT);
+        want_word[unit]     = cell_word[unit] + 9'(code_word(cell_position[unit], cell_state[unit]));
+        want_position[unit] = cell_position[unit];
+        want_state[unit]    = cell_state[unit];
       end
       want_bank[unit] = want_word[unit][0];
-      eligible[unit]  = want[unit] & ~(slot_read[unit] & ~new_slot)
-                      & ~(write_next & (write_next_bank == want_bank[unit]));
+      eligible[unit]  = want[unit] & ~slot_read[unit] & ~(write_now & (write_now_bank == want_bank[unit]));
     end
 
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -510,6 +517,14 @@ module djd_traceback
     end
   end
 
+  assign read_enable  = issue_any;
+  assign read_bank    = want_bank[issue_unit];
+  assign read_address = want_word[issue_unit][8:1];
+
+  always_ff @(posedge clk) begin
+    code_select <= code_slot(want_position[issue_unit], want_state[issue_unit]);
+  end
+
   // A unit that takes a request becomes younger than every other.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -521,7 +536,7 @@ module djd_traceback
       end
     end else begin
       for (int unit = 0; unit < UNITS; unit++) begin
-        slot_read[unit] <= issue[unit] | (slot_read[unit] & ~new_slot);
+        slot_read[unit] <= (issue[unit] | slot_read[unit]) & (phase != 2'd3);
         if (unit_taken[unit]) begin
           for (int other = 0; other < UNITS; other++) begin
             if (other != unit) begin
@@ -531,18 +546,6 @@ module djd_traceback
           end
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_enable  <= 1'b0;
-      read_bank    <= 1'b0;
-      read_address <= '0;
-    end else begin
-      read_enable  <= issue_any;
-      read_bank    <= want_bank[issue_unit];
-      read_address <= want_word[issue_unit][8:1];
     end
   end
 
