@@ -147,6 +147,18 @@ check-model:
 check-model-sequence:
 	bash model/run_sequence.sh 2000 1 2 3 4 5
 
+.PHONY: check-schedule schedule-game
+# The traceback's store reads in the worst case over every pattern of banks,
+# for segment traces and for read sequences (the specification, section 9.4).
+SCHEDULE_GAME = $(BUILD)/checks/schedule_game
+
+schedule-game: scripts/schedule_game.cpp
+	mkdir -p $(BUILD)/checks
+	g++ -O2 -std=c++17 -o $(SCHEDULE_GAME) scripts/schedule_game.cpp
+
+check-schedule: schedule-game
+	python3 scripts/check_schedule.py --game $(SCHEDULE_GAME)
+
 .PHONY: bench
 bench:
 	bash tb/run.sh
@@ -167,6 +179,8 @@ check-selftest:
 	$(MAKE) clock-report-selftest flat-timing-selftest vt-share-selftest layout-once-selftest
 	! python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad.toml
 	! bash model/run_check.sh sequence 1 +sequence_reads=20 +true_margin=0
+	$(MAKE) schedule-game
+	! python3 scripts/check_schedule.py --game $(SCHEDULE_GAME) --region 45
 	mkdir -p build/model
 	! bash model/run_sequence.sh 20 1 2 +true_margin=0 > build/model/sequence_selftest.log
 	grep -q '^total .* [1-9][0-9]* differ  0 of 2 seeds pass' build/model/sequence_selftest.log
@@ -185,7 +199,7 @@ ci:
 	signoff run signoff/djd_tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/djd_decoder.toml --only coverage --out $(BUILD)/signoff/ci_cov_decoder
 	signoff run signoff/djd_tile.toml --only coverage --out $(BUILD)/signoff/ci_cov_tile
-	$(MAKE) check-model check-bumps
+	$(MAKE) check-model check-schedule check-bumps
 	$(MAKE) route-djd_tile views-djd_tile
 	$(MAKE) check-flow-djd_tile
 	$(MAKE) route-djd_decoder
@@ -217,7 +231,7 @@ signoff-djd_decoder: route-djd_decoder
 # check. The tile's run comes first, because the top's drop check reads it
 # on the same GDS. Each step runs even where one before it failed, and the
 # target fails when any step did.
-SIGNOFF_STEPS = signoff-djd_tile signoff-djd_decoder check-model check-model-sequence check-bumps \
+SIGNOFF_STEPS = signoff-djd_tile signoff-djd_decoder check-model check-model-sequence check-schedule check-bumps \
                 check-flow-djd_tile check-flow-djd_decoder \
                 check-floorplan-djd_tile check-floorplan-djd_decoder \
                 check-fanout-djd_tile check-fanout-djd_decoder \
