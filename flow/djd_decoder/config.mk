@@ -173,7 +173,8 @@ PLACE_INPUTS     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)
                    $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/port_buffers.tcl \
                    flow/common/place_result.tcl
 ROUTE_INPUTS     = $(TOP_FLOW)/cts_settings.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/port_buffers.tcl \
-                   $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/eco_hold_vt.tcl
+                   $(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/eco_hold_vt.tcl \
+                   $(TOP_FLOW)/eco_setup_vt.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -1,8 +1,9 @@
 # ============================================================================
-# final_report.tcl      Final hold buffer swap and mesh layer resistance
+# final_report.tcl      Final threshold swaps and mesh layer resistance
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_hold_vt.tcl]
+source [file join [file dirname [info script]] eco_setup_vt.tcl]
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of a mesh on them. The values are the extraction rules' own.
