@@ -28,16 +28,20 @@ specification. The design and its floorplan are given in the Horologium-DJD
 specification.
 
 The design of these notes has a deeper traceback than release 1.0 (commit
-76fd456): a store of 170 diagonals in place of 128, 41-diagonal segments
-and a 40-diagonal convergence region. The outline, the pins, the supply
-and the tile are those of release 1.0. For the integrator the differences
-are the ones in the following list.
+76fd456): a store of 170 diagonals in place of 128, three trace units in
+place of two, 30-diagonal segments and a 44-diagonal convergence region.
+The outline, the pins, the supply and the tile are those of release 1.0.
+For the integrator the differences are the ones in the following list.
 
 - A segment's bases leave later after the array has passed it, because
-  each is traced from the band best 40 diagonals after its end, not 28, and
-  a read's final trace can cover up to 81 diagonals. The order of bases and
-  the beat format are unchanged, and the output may still stall at any
+  each is traced from the band best 44 diagonals after its end, not 28,
+  and a read's final trace can cover up to 74 diagonals. The order of bases
+  and the beat format are unchanged, and the output may still stall at any
   time.
+- Short reads that follow a long read closely can wait for a trace unit in
+  the drain slots of the read, so the next read's preload starts later
+  (section 9.4 of the specification). No slot that runs a diagonal is held
+  while the output is ready.
 - The top's own cells and their power change with the new layout. The
   power, drop and hand-off figures of sections 3 and 6 are still those of
   release 1.0 (run release-3), because the hand-off views of this design
@@ -504,13 +508,14 @@ The block has the following known limits, each with its figure.
    * - Limit
      - Figure and reason
    * - Segment seams
-     - Traceback emits 41-diagonal segments, each traced from the band best
-       40 diagonals later. Where the traces of neighbouring segments have not
+     - Traceback emits 30-diagonal segments, each traced from the band best
+       44 diagonals later. Where the traces of neighbouring segments have not
        merged, a base can be duplicated or lost at the segment edge. On the
-       reference model's sequence-derived workload 1 of 10,000 reads (seeds
-       1 to 5) differs from whole-read traceback, and on random scores 5,497
-       of 13,320 reads of 82 diagonals or more, since random scores need not
-       merge within any depth (the specification, section 9.5).
+       reference model's sequence-derived workload every read of seeds 1 to
+       6 (12,000 reads) equals whole-read traceback, and on random scores
+       6,061 of 13,866 reads of 75 diagonals or more differ, since random
+       scores need not merge within any depth (the specification, section
+       9.5).
    * - SRAM timing and power
      - The kit's SRAM models are typical-only. Every timing figure through an
        SRAM, the SRAMs' hold buffers and their 74 mW are estimates.

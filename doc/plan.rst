@@ -656,10 +656,9 @@ b = r mod 2.
      - b
      - 1 - b
 
-Trace unit 0 reads in the cycles of phases 0 and 1, and unit 1 in those of
-phases 2 and 3. Each unit so finds either bank free in one of its two
-cycles, whether or not the array advances, and can read any word once in
-every slot.
+A bank is so written in three of every eight cycles of run slots, never in
+two cycles in a row, and is free in five. The trace units share the free
+cycles by the rule of section 9.3.
 
 The steering unit keeps the shift history, sh(n) for the last 170
 diagonals, at entry r. The entry is written in phase 3 of the run slot of
@@ -674,12 +673,12 @@ the first of the two to lose a diagonal.
 9.1  Segments and traces
 ------------------------
 
-A read's bases are emitted in segments of S = 41 diagonals. Segment j holds
-the read's diagonals 41j to 41j + 40. Diagonals in this section are the
+A read's bases are emitted in segments of S = 30 diagonals. Segment j holds
+the read's diagonals 30j to 30j + 29. Diagonals in this section are the
 read's own, d = n - N0 (section 8.2), and the store and the shift history
 are indexed by the number n. The trace of segment j starts from the band
-best (section 4) of diagonal e(j) = 41j + 40 + L, the last diagonal of a
-convergence region of L = 40 diagonals after the segment. It steps back
+best (section 4) of diagonal e(j) = 30j + 29 + L, the last diagonal of a
+convergence region of L = 44 diagonals after the segment. It steps back
 through the region without emitting, emits the bases of segment j, and stops
 below the segment. A trace that starts in a region where the paths from
 every cell have merged follows the read's best path through its segment, so
@@ -688,9 +687,9 @@ that the segments join without a seam.
 A segment is traced on its own only when e(j) < D. At the read's final
 diagonal D a final trace starts from the band best of D, which is the end
 cell, and emits everything from the first diagonal that no earlier trace
-covers up to D. With J segments traced on their own, that is diagonals 41J
-to D, and D - 41J <= S - 1 + L = 80 because e(J) >= D. A read with
-D <= 80 has no trace of its own segments, so its final trace is a trace of
+covers up to D. With J segments traced on their own, that is diagonals 30J
+to D, and D - 30J <= S - 1 + L = 73 because e(J) >= D. A read with
+D <= 73 has no trace of its own segments, so its final trace is a trace of
 the whole read.
 
 The traces of a read are therefore the following.
@@ -705,12 +704,12 @@ The traces of a read are therefore the following.
      - Stops
    * - segment j, while e(j) < D
      - band best of e(j)
-     - 41j to 41j + 40
-     - when the next diagonal is below 41j
+     - 30j to 30j + 29
+     - when the next diagonal is below 30j
    * - final
      - band best of D (the end cell)
-     - 41J to D
-     - at the origin's code 7, or below 41J
+     - 30J to D
+     - at the origin's code 7, or below 30J
 
 If the band best of a trace's start diagonal is invalid, the trace emits
 nothing. The final trace also carries the read's score, the band best metric
@@ -758,11 +757,11 @@ once. A shift emits its new base b2 and the origin emits both of its bases.
 A position outside the band reads code 0.
 
 Bases are collected backward and reversed, so each segment's bases come out
-in forward order. A segment yields at most 21 bases, and the first segment
-of a read at most 22 (20 shifts and the two origin bases). A final trace
-covers at most 81 diagonals and yields at most 42 bases, 40 shifts and the
-two origin bases when it reaches the origin and 41 shifts otherwise, so each
-trace unit's reversal buffer holds 42 entries.
+in forward order. A segment yields at most 15 bases, and the first segment
+of a read at most 16 (14 shifts and the two origin bases). A final trace
+covers at most 74 diagonals and yields at most 38 bases, 36 shifts and the
+two origin bases when it reaches the origin and 37 shifts otherwise, so each
+trace unit's reversal buffer holds 38 entries.
 
 A step needs no shift or decision from before the trace's first emitted
 diagonal, because a step that would use one leaves and stops.
@@ -770,24 +769,30 @@ diagonal, because a step that would use one leaves and stops.
 9.3  Trace units
 ----------------
 
-Two trace units work at once. Requests for traces are made in the order of
-their start diagonals across reads, and request r goes to unit r mod 2, so
-the units alternate. The band best of a start diagonal is captured into a
-one-entry request register in phase 3 of slot e + 4, as the band best tree
-completes it, and is passed to its unit in any later cycle in which that
-unit is idle. A unit's trace is in progress from the cycle in which its
-request passes up to the cycle in which its last step is decided, and the
-unit is idle from the second cycle after that one.
+Three trace units work at once. Requests for traces are made in the order of
+their start diagonals across reads, and request r goes to unit r mod 3, so
+the units take requests in turn. The band best of a start diagonal is
+captured into a one-entry request register in phase 3 of slot e + 4, as the
+band best tree completes it, and is passed to its unit in any later cycle in
+which that unit is idle. A unit's trace is in progress from the cycle in
+which its request passes up to the cycle in which its last step is decided,
+and the unit takes its next request from the cycle after that one, unless
+its previous bases are still waiting for the output.
 
-A unit reads only in its own two cycles of each slot (section 8.2), in the
-first of them in which the bank that it needs is not written. A step takes
-a read cycle, a cycle in which the code and the two shifts are selected and
-registered, and a cycle in which the next step and its word are computed.
-From its first read on, a unit so makes exactly one step in every slot,
-whatever the banks that its steps need and whether or not the array
-advances, except while a step waits to emit. The first read can lose one
-slot to a write when the request passes in the second cycle of its unit's
-pair or later.
+A step takes two cycles. In the first the unit reads the bank word that
+holds its code, and in the second the code is taken from a register, the
+step is decided and the read of the next step is made. The words of the
+next cell for every code are formed from the unit's registers ahead of the
+code, so the code only selects among them. A unit can therefore read in
+every other cycle.
+
+The store has one read in each cycle, and it goes to the oldest trace, in
+the order of the requests, of those whose unit wants a read, whose bank is
+not written in that cycle (section 8.2), and whose unit has not yet read in
+that slot. Each unit thus reads at most once a slot. A bank is free in two
+cycles of one slot and three of the next, so the two oldest traces find a
+free cycle of their bank in every slot, and the youngest in at least every
+second slot. Section 9.4 derives the exact bound.
 
 A unit keeps the bases of its trace in its own reversal buffer. The buffers
 are emptied to the base output one base per cycle, in the order of the
@@ -823,8 +828,8 @@ The array holds in three cases, besides the frame condition of section 6.3.
 Both holds of a slot are decided in phase 0 of the slot before it, the store
 hold from a flag registered in phase 3 of the slot before that, and the
 capture hold from the request and unit registers. Captures of one read are
-41 slots apart, except the last segment's and the final one, which are 1 to
-41 slots apart, and captures of different reads at least 14. A unit that is
+30 slots apart, except the last segment's and the final one, which are 1 to
+30 slots apart, and captures of different reads at least 14. A unit that is
 idle at the decision receives no other request before the capture that it
 waits for, so the register is empty when the held slot's capture comes.
 
@@ -833,8 +838,8 @@ waits for, so the register is empty when the held slot's capture comes.
 
 L is the convergence region for which, with the output ready and no frame
 starvation, no run slot of a read is ever held by traceback, so that the
-array keeps one diagonal in 4 cycles. The count below is in loop slots, in which
-a held slot does not exist, for a trace of segment j with e = e(j).
+array keeps one diagonal in 4 cycles. Counts are in loop slots, in which a
+held slot does not exist, for a trace of segment j with e = e(j) and a = e + 5.
 
 .. list-table::
    :header-rows: 1
@@ -844,129 +849,175 @@ a held slot does not exist, for a trace of segment j with e = e(j).
      - Event
    * - e + 4
      - Band best of e captured in phase 3 into the request register.
-   * - e + 5
-     - Request passed to its unit in phase 0, or in phase 1 when unit 0
-       decided the last step of its previous trace in phase 3 of slot
-       e + 4. Unit 1 makes its first read in phase 2 or 3 of this slot, unit
-       0 in phase 0 or 1 of the next, in both cases.
-   * - e + 5 + t
-     - Latest slot of step t. A trace takes at most S + L steps, because
-       each step moves back at least one diagonal from e to e - S - L + 1.
-   * - e + 6 + S + L
-     - The last step is decided in phase 3 of slot e + 5 + S + L at the
-       latest, and the unit has no trace in progress from phase 0 of this
-       slot.
+   * - a = e + 5
+     - Request passed to its unit in phase 0 when the unit is idle. The
+       unit waits for its first read from the next cycle.
+   * - a + T
+     - Last step decided. A trace takes at most S + L steps, because each
+       step moves back at least one diagonal from e to e - S - L + 1.
+   * - a + 3S
+     - Request of segment j + 3 passed to the same unit.
 
-Two conditions follow for S and L.
+Three conditions follow.
 
-- The unit is free for the trace of segment j + 2, passed in slot
-  e + 5 + 2S, when e + 6 + S + L <= e + 5 + 2S, that is L <= S - 1.
-- The store hold for the slot of number m reads the unit's state of phase 3
-  of slot m - 2, in which the trace counts until m = e + 7 + S + L. The
-  trace's first diagonal is e - S - L + 1, so no slot is held when
-  (e + 7 + S + L) - (e - S - L + 1) <= 169, that is 2S + 2L + 6 <= 169 and
-  S + L <= 81.
+- The store has one read a cycle and a bank five free cycles in eight, so
+  a bank serves at most 2.5 reads a slot. Every trace needs S + L reads,
+  and a new one starts every S slots, so the units need (S + L) / S reads a
+  slot, which can all fall on one bank. Hence (S + L) / S <= 2.5, and L <=
+  1.5 S.
+- The unit must be free for segment j + 3: T + 1 <= 3S slots, or its
+  cycle count from the request to the cycle in which it takes the next one
+  at most 12 S.
+- The store hold for the slot of number m reads the unit's state of phase
+  3 of slot m - 2, in which the trace counts until m = a + T + 2 when its
+  last step is decided in phase 3 of slot a + T. The trace's first diagonal
+  is e - S - L + 1, so no slot is held when
+  (a + T + 2) - (e - S - L + 1) <= 169, that is T + S + L + 6 <= 169.
 
-The two units of section 9.3 thus give at most L = 40, at S = 41, with the
-first condition met exactly and one slot to spare in the second. These are
-the figures of the design.
+With the two older traces at a step a slot and the youngest at one in two
+slots, T = S + L + (T - 2S) / 2 gives T = 2L, and the conditions become
+2L + 1 <= 3S and S + 3L + 6 <= 169, which allow at most L = 44, at S = 30
+or 31. These rates are those of whole slots only. The exact bound comes
+from an exhaustive search (check-schedule, section 9.5) of one unit behind
+two older traces, over every pattern of banks that the steps can need,
+every mix of run and idle slots, and every early end of the older traces,
+cycle by cycle under the read rule of section 9.3. Chained over the segment
+traces of a long read, it gives for S = 30 and L = 44 the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Bound
+     - Allowed
+   * - Cycles from a request passing to the unit's last read
+     - 352
+     - 
+   * - Cycles from a request passing to the unit taking the next one
+     - 356
+     - 360
+   * - Store span T + S + L + 6, slots (last step in slot a + 88)
+     - 168
+     - 169
+
+The search also runs 868 read sequences: long reads ending in every
+position of a segment, followed by short reads of every length from 1 to
+73 diagonals in steps of 3 and by long reads, short reads of every length
+back to back, and mixes of short reads between long ones. In none is a run
+slot held by the store or capture rule. In 45 of them, short reads that
+follow a long read wait for a unit, and their final captures, which fall in
+drain slots, are held for 270 slots in all. The search fails at L = 45 with
+S = 30, and at S = 29, where the unit is free only after 356 of 348 cycles.
+S = 31 also passes, with no slot to spare in the store.
 
 The region must be long enough that the traces of neighbouring segments
 have merged on the workload of section 9.5. The reference model gives the
 following counts of sequence-derived reads that differ from whole-read
-traceback, with S = 41 and only L changed.
+traceback, with only S and L changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 15 15 15 15
+   :widths: 10 10 13 13 13 13 13 13
 
-   * - L
+   * - S
+     - L
      - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
      - Seed 5
      - Seed 6
-   * - 28
+   * - 41
+     - 36
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - 41
+     - 40
+     - 0
+     - 0
      - 0
      - 0
      - 1
-     - 1
-     - 4
+     - 0
+   * - 41
+     - 44
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 30
+     - 36
      - 2
-   * - 32
      - 0
      - 0
-     - 1
-     - 1
+     - 0
+     - 0
+     - 0
+   * - 30
+     - 40
      - 2
-     - 1
-   * - 36
-     - 1
-     - 0
-     - 1
-     - 0
-     - 1
-     - 0
-   * - 40
      - 0
      - 0
      - 0
      - 0
+     - 0
+   * - 30
+     - 43
      - 1
      - 0
-   * - 44
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 30
+     - 44
      - 0
      - 0
      - 0
      - 0
      - 0
      - 0
-   * - 48
+   * - 30
+     - 48
      - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 31
+     - 44
+     - 1
      - 0
      - 0
      - 0
      - 0
      - 0
 
-Each seed has 2,000 reads. The count falls with L, from 8 of the 12,000
-reads at L = 28 to 1 at L = 40, and 44 is the first length at which all of
-them agree. At
-L = 40 one read differs, read 833 of seed 5 (647 x 667 frames), whose
-segmented trace gives 429 bases against 431 in a repeated stretch of TCG.
+Each seed has 2,000 reads. The rows at S = 30 and 31 were measured on the
+model of commit f6c1fdf, those at S = 41 on that of commit 5b2e361, the
+two-unit design, whose largest region was L = 40, and whose one differing read at
+L = 40 is read 833 of seed 5 (647 x 667 frames, a repeated stretch of TCG).
+At S = 30, L = 44 every read of seeds 1 to 6 agrees, and it is the design's
+choice. At S = 31, which the schedule allows as well, read 1382 of seed 1
+(666 x 677 frames) differs, as it does at S = 30 with L = 40 and L = 43, so
+S = 30 is taken. The choice of S among the two that the schedule allows was
+made on these seeds, the five of the check of section 9.5 among them, and
+no seed was kept apart from it.
 
-A region of 44 diagonals or more is needed, so that every read of seeds 1
-to 6 agrees. The design has L = 40, four short of it, because two units
-reach no more, and a third unit was not built. Of the five seeds that the
-check of section 9.5 runs, it leaves the one read above, so that check
-fails and stays a listed miss. A third
-unit would take its reads in the free cycles that the table of section 8.2
-leaves, one bank having two free cycles in a slot and the other three. When
-all three units need the bank with two, one of them waits, so a third unit
-cannot be guaranteed a step in every slot. If each unit reads at most once
-a slot and the two older traces are served first, the youngest trace takes
-one step in every two slots at worst, and the count above gives
-2L + 1 <= 3S and S + 3L + 6 <= 169. These allow L = 44 at S = 30, with one
-slot to spare in each, or at S = 31, with none in the second, and no longer
-region. Its read schedule over every pattern of banks has not been worked
-through.
-
-A unit's previous trace has at most 42 bases and a score beat, sent at one
+A unit's previous trace has at most 38 bases and a score beat, sent at one
 base a cycle. A segment trace steps back at most two diagonals a step, so it
-takes at least 20 steps, 80 cycles, before it first emits. A final trace
-emits from its first step and can wait for its unit's previous bases for up
-to 44 cycles.
-
-The final trace of a read with two or more segment traces can wait for its
-unit for up to 40 slots, and the final trace of a short read that follows a
-long one for up to 67. A final trace covers up to 81 diagonals. With the
-output ready, the store rule holds no run slot, also between back-to-back
-reads. The capture rule holds the captures of short reads that follow each
-other closely, until the waiting request has passed to its unit, and the
-final capture of a read with D = e(J - 1) + 1 or e(J - 1) + 2 for one slot
-when the trace of segment J - 3 takes all S + L steps. That capture falls
-in a drain slot, so no run slot is held.
+takes at least 22 steps, at least 21 slots, before it first emits, and by
+then the unit's previous bases have been sent. A final trace emits from its
+first step and can wait for its unit's previous bases. The search of
+read sequences counts that wait and the output order of every trace.
 
 9.5  Traces that do not merge
 -----------------------------
@@ -992,9 +1043,8 @@ a margin of 24 below it, with noise of its own in the same range. Transition
 scores are 0 for a joint shift, -8 for a joint stay and -4 for a
 single-strand stay. Reads with D from 100 to 2,000 are kept. On this
 workload segmented and whole-read traceback must agree on every read of
-seeds 1 to 5, 2,000 reads each. With L = 40 one read differs
-(section 9.4), so the check fails, and a region of 44 diagonals would pass
-it.
+seeds 1 to 5, 2,000 reads each. With S = 30 and L = 44 every read of seeds
+1 to 6 agrees (section 9.4).
 
 Note that the scores must be of this form. The recurrence adds both frames'
 emissions at every cell that a path visits, so with scores that are positive
