@@ -425,3 +425,148 @@ first.
        two.
      - bank run, under the local probes of the bench build
      - bank: pass
+
+========================================================================
+5  Review of the three trace units
+========================================================================
+
+The change to three trace units, 30-diagonal segments, a 44-diagonal
+convergence region, one store read a cycle to the oldest trace and two-cycle
+steps was reviewed against the requirements, the specification and the
+interface specification alone, without the RTL or the testbench, and no
+bench run was made. Read ends in every position of a segment for reads of
+one to four segments and the final trace, back-to-back reads of D = 0 to 80
+with no idle slot, a held output that is later freed, core and AHB resets in
+mid-trace, every unit needing one bank, and captures in consecutive slots
+were worked with a cycle-level script of the rules of sections 8.2 and 9.3
+(kept outside the repository). The script was seen to fail when the store
+hold was moved one slot late. The schedule search was run as it stands
+(check-schedule), at S = 29, at L = 45 and at S = 31, and every figure of
+section 9.4 was reproduced: the last read 352 cycles after the unit starts,
+the unit free after 356 of 360 cycles, a store span of 168 of 169 slots, 868
+read sequences with 45 holding drain-slot captures for 270 slots, the
+failures at L = 45 and S = 29, and 169 of 169 slots at S = 31. With all three
+units on one bank the youngest trace reads once in two slots, and this gives
+T = 2L = 88, as the table of section 9.4 states. With the output ready, the
+script found no run slot held and no request lost. The AHB reset leaves
+traceback alone (section 10.3), and no failing case of it was found. The findings are given in the
+following table, the most severe first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - U1
+     - A request is lost when two captures fall in consecutive slots and
+       the unit of the first can no longer take it only because of its
+       bases. The second condition of the capture hold asks only whether
+       that unit is still tracing. Case 1 is the first read after a core
+       reset, D = 164, with the output held from its start, where the bases
+       of the trace just ended keep a unit from its next request. Unit 0
+       has ended segment 0, but its bases still wait, so segment 3,
+       captured in drain slot 167, stays in the request register. Slot
+       168 is not held, and the final capture (unit 1) finds the register
+       full. D = 194 fails in
+       the same way (segment 4, unit 1) in the slot after a 20,000-cycle
+       hold ends. Case 2 is for the other reading, in which only the bases
+       of an earlier trace block a unit. It is D = 254 with the output
+       held and a table whose best path has no joint step (joint entries -128, single-strand
+       stays 0, emissions 0). Unit 0 ends segment 3 without a base while
+       the two origin bases of segment 0 wait, so segment 6 (slot 257)
+       stays in the register, and the final capture in slot 258 is lost.
+     - high
+     - The second condition of the capture hold reads: the slot before it
+       also captures, and the unit that request goes to cannot take a
+       request in the cycle of the decision, because it is still tracing or
+       its bases block it (section 9.3). Only final captures, in drain
+       slots, can be held by it.
+     - None. A new test is needed: after a core reset, reads of D = 164,
+       194, 224 and 254 with the output held from the read's start for
+       20,000 cycles and then freed, with the workload's table and with a
+       table that has no joint step, checking every read's bases, count
+       and score beat against the model
+     - script: fails on the rule as written, passes with the fix (1,600
+       held-output runs)
+   * - U2
+     - Which bases keep a unit from its next request is stated
+       ambiguously ("unless its previous bases are still waiting"), and so
+       is which step waits ("a step that emits"). The search takes the
+       bases of the trace before the one just ended. If the bases of the
+       trace just ended count as well, a copy of the search changed only in
+       this respect holds drain-slot captures in 201 of the 868 sequences,
+       for 1,086 slots, against the 45 sequences and 270 slots of section
+       9.4. The two readings also fail U1 at different lengths.
+     - medium
+     - Section 9.3 states that a unit takes a new request from the cycle
+       after its last step is decided once no bases of an earlier trace
+       are left in its reversal buffer. It also states that a step that
+       yields a base waits until those bases are sent.
+     - check-schedule for the output-ready figures; the new test of U1 for
+       held outputs
+     - check-schedule: pass (first reading only)
+   * - U3
+     - The interface specification still gives the two-unit design.
+       Section 4 says that segments of 41 diagonals are traced from the
+       band best 40 diagonals later. The traceback bank row of section 8
+       says that the unit reads in its other cycle and keeps one step a
+       slot, which fails for the youngest trace, which can go a slot
+       without a read.
+     - medium
+     - Section 4 gives 30 and 44 diagonals. The bank row says that the read
+       goes to the oldest trace whose bank is free and that has not read
+       in the slot, and that the others read in a later cycle.
+     - None needed
+     - none
+   * - U4
+     - The step timing of section 9.3 contradicts itself. If a read is made
+       in the second cycle of a step, a unit reads in consecutive cycles,
+       not in every other one. The search decides a step two cycles after
+       its read and counts from the first cycle after the request passes,
+       so its last read falls 353 cycles after a request passes, not the
+       352 of the first row of the section 9.4 table.
+     - low
+     - Section 9.3 gives the cycles. The read is in cycle c, the cycle
+       that is checked against the write table. The code is registered at
+       the end of c + 1, and the step is decided and the next read made in
+       c + 2. The table row counts from the first cycle after the request
+       passes.
+     - check-schedule, which counts this timing
+     - check-schedule: pass
+   * - U5
+     - Section 10.3 says that every shift history entry that a trace reads
+       after a core reset is written after it. To form the next cell for
+       every code, a step at diagonal 0 or 1 of the first read after the
+       reset needs the shifts of numbers -1 and -2 (entries 169 and 168),
+       which are not written. No code can select them, so no base is
+       wrong, but after power-up they are unknown in a four-state
+       simulation.
+     - low
+     - Section 9.3 states that the shifts of numbers before the read's
+       diagonal 0 are taken as 0 when the next cell is formed.
+     - None. A new test is needed: a four-state simulation from power-up
+       with a core reset in mid-trace and then reads of D = 1 to 3,
+       checking that no store read address is unknown
+     - none
+   * - U6
+     - Section 9.5 places the seam at diagonal 41j + 41, where it now lies
+       at 30j + 30. Section 9.4 says that check-schedule is described in
+       section 9.5, which does not describe it.
+     - low
+     - Both sentences are corrected.
+     - None needed
+     - none
+   * - U7
+     - The requirements give traceback over a 64-diagonal window. Every
+       trace now covers S + L = 74 diagonals, and no section states the
+       departure or its reason.
+     - low
+     - Section 9.1 states the departure, with the seams of the second
+       review (case 1) as its reason.
+     - None needed
+     - none
