@@ -182,12 +182,14 @@ module djd_traceback
   candidate_t level_c    [2];
   candidate_t band_best;
 
-  always_ff @(posedge loop_clk) begin
+  // The tiles load their best once a slot, so the first pairs are taken
+  // straight from their ports.
+  always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      tile_best[tile].valid    <= best_valid[tile];
-      tile_best[tile].metric   <= best_metric[16*tile+:16];
-      tile_best[tile].position <= 6'(CELLS_PER_TILE * tile) + 6'(best_index[6*tile+4+:2]);
-      tile_best[tile].state    <= best_index[6*tile+:4];
+      tile_best[tile].valid    = best_valid[tile];
+      tile_best[tile].metric   = best_metric[16*tile+:16];
+      tile_best[tile].position = 6'(CELLS_PER_TILE * tile) + 6'(best_index[6*tile+4+:2]);
+      tile_best[tile].state    = best_index[6*tile+:4];
     end
   end
 
@@ -207,7 +209,7 @@ module djd_traceback
   // Slot tag history
   // --------------------------------------------------------------------------
 
-  // The tiles show diagonal n in slot n+3 and the tree adds five loop cycles,
+  // The tiles show diagonal n in slot n+3 and the tree adds four loop cycles,
   // so the band best of n is complete in phase 3 of slot n+4.
   typedef struct packed {
     logic                     run;
@@ -266,6 +268,10 @@ module djd_traceback
   assign ending   = slot_history[CAPTURE_AGE-1];
   assign capture  = advance & (phase == 2'd3) & ending.run & (ending.last | ending.segment_end);
   assign dispatch = request_pending & unit_idle[request_unit];
+
+  logic [1:0] request_offset;
+
+  assign request_offset = code_word(request.start.position, request.start.state);
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -370,12 +376,46 @@ module djd_traceback
     code_taken <= code_read;
   end
 
+  // Next-cell figures of the one unit in its read cycle, for every code:
+  // the shifts, the word offsets and the stop and emit tests. The unit
+  // registers them, so that its step only selects among them by the code.
+  logic [1:0] read_unit;
+  logic       read_newer;
+  logic       read_older;
+  logic [5:0] read_joint;
+  logic [1:0] read_offset [8];
+  logic       read_joint_stops;
+  logic       read_single_stops;
+  logic       read_emits;
+
+  always_comb begin
+    read_unit = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit_state[unit] == UNIT_READ) begin
+        read_unit = 2'(unit);
+      end
+    end
+    read_newer = history_shift(store_back(cell_store[read_unit], 1));
+    read_older = history_shift(store_back(cell_store[read_unit], 2));
+    read_joint = cell_position[read_unit] - 6'd1 + 6'(read_newer) + 6'(read_older);
+
+    read_offset[0] = code_word(read_joint, cell_state[read_unit]);
+    for (int joint = 1; joint <= 4; joint++) begin
+      read_offset[joint] = code_word(read_joint, {2'(joint - 1), cell_state[read_unit][3:2]});
+    end
+    read_offset[5] = code_word(cell_position[read_unit] - 6'd1 + 6'(read_newer), cell_state[read_unit]);
+    read_offset[6] = code_word(cell_position[read_unit] + 6'(read_newer), cell_state[read_unit]);
+    read_offset[7] = read_offset[6];
+
+    read_joint_stops  = below(cell_index[read_unit] - NUMBER_W'(2), first_index[read_unit]);
+    read_single_stops = below(cell_index[read_unit] - NUMBER_W'(1), first_index[read_unit]);
+    read_emits        = ~below(last_index[read_unit], cell_index[read_unit]);
+  end
+
   // --------------------------------------------------------------------------
   // Step rules
   // --------------------------------------------------------------------------
 
-  // Every next cell and its word are formed from the unit's registers for
-  // each code, so the read data only selects among them.
   logic [2:0] code          [UNITS];
   logic       deciding      [UNITS];
   logic       joint_step    [UNITS];
@@ -390,12 +430,14 @@ module djd_traceback
   logic [8:0]               next_word     [UNITS];
   logic [5:0] next_position [UNITS];
   logic [3:0] next_state    [UNITS];
-  logic [8:0] step_word     [UNITS][8];
+  logic [1:0] step_offset   [UNITS][8];
+  logic [1:0] wait_offset   [UNITS];
   logic [5:0] joint_position  [UNITS];
   logic [5:0] tpl_position    [UNITS];
   logic [5:0] cpl_position    [UNITS];
   logic       joint_stops     [UNITS];
   logic       single_stops    [UNITS];
+  logic       emits           [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -406,17 +448,6 @@ module djd_traceback
       joint_position[unit] = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]) + 6'(shift_older[unit]);
       tpl_position[unit]   = cell_position[unit] - 6'd1 + 6'(shift_newer[unit]);
       cpl_position[unit]   = cell_position[unit] + 6'(shift_newer[unit]);
-      joint_stops[unit]    = below(cell_index[unit] - NUMBER_W'(2), first_index[unit]);
-      single_stops[unit]   = below(cell_index[unit] - NUMBER_W'(1), first_index[unit]);
-
-      step_word[unit][0] = word_back(cell_word[unit], 6) + 9'(code_word(joint_position[unit], cell_state[unit]));
-      for (int joint = 1; joint <= 4; joint++) begin
-        step_word[unit][joint] = word_back(cell_word[unit], 6)
-                               + 9'(code_word(joint_position[unit], {2'(joint - 1), cell_state[unit][3:2]}));
-      end
-      step_word[unit][5] = word_back(cell_word[unit], 3) + 9'(code_word(tpl_position[unit], cell_state[unit]));
-      step_word[unit][6] = word_back(cell_word[unit], 3) + 9'(code_word(cpl_position[unit], cell_state[unit]));
-      step_word[unit][7] = step_word[unit][6];
 
       joint_step[unit]  = (code[unit] <= 3'd4);
       origin_step[unit] = (code[unit] == 3'd7);
@@ -424,7 +455,7 @@ module djd_traceback
       next_store[unit]  = joint_step[unit] ? store_back(cell_store[unit], 2) : store_back(cell_store[unit], 1);
       next_word[unit]   = joint_step[unit] ? word_back(cell_word[unit], 6) : word_back(cell_word[unit], 3);
       step_stops[unit]  = origin_step[unit] | (joint_step[unit] ? joint_stops[unit] : single_stops[unit]);
-      step_emits[unit]  = ~below(last_index[unit], cell_index[unit]);
+      step_emits[unit]  = emits[unit];
       push_newer[unit]  = step_emits[unit] & (code[unit] != 3'd0) & (joint_step[unit] | origin_step[unit]);
       push_older[unit]  = step_emits[unit] & origin_step[unit];
 
@@ -485,12 +516,12 @@ module djd_traceback
     for (int unit = 0; unit < UNITS; unit++) begin
       if (deciding[unit]) begin
         want[unit]          = step_go[unit] & ~step_stops[unit];
-        want_word[unit]     = step_word[unit][code[unit]];
+        want_word[unit]     = next_word[unit] + 9'(step_offset[unit][code[unit]]);
         want_position[unit] = next_position[unit];
         want_state[unit]    = next_state[unit];
       end else begin
         want[unit]          = (unit_state[unit] == UNIT_WAIT);
-        want_word[unit]     = cell_word[unit] + 9'(code_word(cell_position[unit], cell_state[unit]));
+        want_word[unit]     = cell_word[unit] + 9'(wait_offset[unit]);
         want_position[unit] = cell_position[unit];
         want_state[unit]    = cell_state[unit];
       end
@@ -577,6 +608,13 @@ module djd_traceback
         trace_score[unit]   <= '0;
         held_code[unit]     <= '0;
         outside[unit]       <= 1'b0;
+        wait_offset[unit]   <= '0;
+        joint_stops[unit]   <= 1'b0;
+        single_stops[unit]  <= 1'b0;
+        emits[unit]         <= 1'b0;
+        for (int code_value = 0; code_value < 8; code_value++) begin
+          step_offset[unit][code_value] <= '0;
+        end
         shift_newer[unit]   <= 1'b0;
         shift_older[unit]   <= 1'b0;
       end
@@ -592,6 +630,7 @@ module djd_traceback
           last_index[unit]    <= request.last;
           final_trace[unit]   <= request.final_trace;
           trace_score[unit]   <= request.start.metric;
+          wait_offset[unit]   <= request_offset;
           unit_state[unit]    <= request.start.valid ? UNIT_WAIT : UNIT_DONE;
         end else begin
           case (unit_state[unit])
@@ -602,8 +641,12 @@ module djd_traceback
             end
             UNIT_READ: begin
               outside[unit]     <= (cell_position[unit] >= 6'(BAND));
-              shift_newer[unit] <= history_shift(store_back(cell_store[unit], 1));
-              shift_older[unit] <= history_shift(store_back(cell_store[unit], 2));
+              shift_newer[unit]  <= read_newer;
+              shift_older[unit]  <= read_older;
+              step_offset[unit]  <= read_offset;
+              joint_stops[unit]  <= read_joint_stops;
+              single_stops[unit] <= read_single_stops;
+              emits[unit]        <= read_emits;
               unit_state[unit]  <= UNIT_STEP;
             end
             UNIT_STEP, UNIT_HOLD: begin
@@ -614,6 +657,7 @@ module djd_traceback
                 cell_word[unit]     <= next_word[unit];
                 cell_position[unit] <= next_position[unit];
                 cell_state[unit]    <= next_state[unit];
+                wait_offset[unit]   <= step_offset[unit][code[unit]];
                 if (step_stops[unit]) begin
                   unit_state[unit] <= UNIT_DONE;
                 end else if (issue[unit]) begin
