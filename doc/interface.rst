@@ -288,8 +288,8 @@ so beats are at least two cycles apart. When ``tready`` stays low, traceback
 waits and then the array holds, and no base is lost.
 
 The base count in the score beat counts the bases sent for the read, modulo
-2^16. A read is traced in segments of 41 diagonals, each from the band best
-40 diagonals after its end. Where the traces of two neighbouring segments
+2^16. A read is traced in segments of 30 diagonals, each from the band best
+44 diagonals after its end. Where the traces of two neighbouring segments
 have not merged by then, the output joins two paths at the segment edge, and
 a base can be duplicated or lost there (Horologium-DJD specification,
 section 9.5). Otherwise the bases equal a trace of the whole read.
@@ -558,8 +558,8 @@ outcome, are given in the following table.
        request is lost.
    * - Traceback bank
      - A decision write and a trace read in the same cycle
-     - The trace unit reads in its other cycle of the slot and keeps one
-       step a slot.
+     - The read waits for a cycle in which its bank is free. The two
+       oldest traces keep one step a slot and the youngest one in two slots.
    * - Base output
      - Traceback bases and a stalled ``base_axis_tready``
      - Traceback waits. No base is lost.

@@ -682,7 +682,10 @@ convergence region of L = 44 diagonals after the segment. It steps back
 through the region without emitting, emits the bases of segment j, and stops
 below the segment. A trace that starts in a region where the paths from
 every cell have merged follows the read's best path through its segment, so
-that the segments join without a seam.
+that the segments join without a seam. The requirements name a 64-diagonal
+window. Each trace covers up to S + L = 74 diagonals instead, because the
+region must hold 44 diagonals for the traces to merge on the workload of
+section 9.5, and the eighteen macros hold the 170 diagonals that this needs.
 
 A segment is traced on its own only when e(j) < D. At the read's final
 diagonal D a final trace starts from the band best of D, which is the end
@@ -764,7 +767,11 @@ two origin bases when it reaches the origin and 37 shifts otherwise, so each
 trace unit's reversal buffer holds 38 entries.
 
 A step needs no shift or decision from before the trace's first emitted
-diagonal, because a step that would use one leaves and stops.
+diagonal, because a step that would use one leaves and stops. The unit
+still forms the next cell for every code, and near diagonal 0 of the first
+read after a core reset that reads history entries that have not been
+written since the reset. Their values reach only the next cell of a step
+that stops, and never an output.
 
 9.3  Trace units
 ----------------
@@ -775,16 +782,22 @@ the units take requests in turn. The band best of a start diagonal is
 captured into a one-entry request register in phase 3 of slot e + 4, as the
 band best tree completes it, and is passed to its unit in any later cycle in
 which that unit is idle. A unit's trace is in progress from the cycle in
-which its request passes up to the cycle in which its last step is decided,
-and the unit takes its next request from the cycle after that one, unless
-its previous bases are still waiting for the output.
+which its request passes up to the cycle in which its last step is decided.
+The unit takes its next request from the cycle after that one when its
+previous trace's bases have all been sent. Otherwise it takes it in the
+cycle after the last of them is sent, and the bases of the trace just ended
+then pass to the output in that cycle.
 
-A step takes two cycles. In the first the unit reads the bank word that
-holds its code, and in the second the code is taken from a register, the
-step is decided and the read of the next step is made. The words of the
-next cell for every code are formed from the unit's registers ahead of the
-code, so the code only selects among them. A unit can therefore read in
-every other cycle.
+A step takes two cycles. A unit that reads in cycle c has the code
+registered at the end of cycle c + 1 and decides the step in cycle c + 2,
+in which it also makes the read of the next step, so it reads at most in
+every second cycle. In cycle c + 1 the unit registers, for every code, the
+word offset, the shifts and the stop and emit tests of the next cell, which
+one copy of that logic forms for the one unit in its read cycle, and the
+code then only selects among them. A step emits when its diagonal lies in
+the trace's emitted diagonals and its code is a shift (1 to 4) or the
+origin (7), and such a step waits in its decision cycle until the unit's
+previous bases have all been sent.
 
 The store has one read in each cycle, and it goes to the oldest trace, in
 the order of the requests, of those whose unit wants a read, whose bank is
@@ -819,7 +832,8 @@ The array holds in three cases, besides the frame condition of section 6.3.
        the request register is sure to be empty at the capture. It is held
        when the waiting request cannot pass to its unit in the cycle of the
        decision, or when the slot before it also captures and the unit that
-       that request goes to is still tracing.
+       that request goes to cannot take a request, because it is still
+       tracing or still holds bases waiting for the output.
    * - Output
      - A full output stops the buffers from emptying, so the units wait
        before emitting, and the capture and store holds then stop the
@@ -878,7 +892,7 @@ With the two older traces at a step a slot and the youngest at one in two
 slots, T = S + L + (T - 2S) / 2 gives T = 2L, and the conditions become
 2L + 1 <= 3S and S + 3L + 6 <= 169, which allow at most L = 44, at S = 30
 or 31. These rates are those of whole slots only. The exact bound comes
-from an exhaustive search (check-schedule, section 9.5) of one unit behind
+from an exhaustive search (the project check check-schedule) of one unit behind
 two older traces, over every pattern of banks that the steps can need,
 every mix of run and idle slots, and every early end of the older traces,
 cycle by cycle under the read rule of section 9.3. Chained over the segment
@@ -892,7 +906,7 @@ traces of a long read, it gives for S = 30 and L = 44 the following.
      - Bound
      - Allowed
    * - Cycles from a request passing to the unit's last read
-     - 352
+     - 353
      - 
    * - Cycles from a request passing to the unit taking the next one
      - 356
@@ -1027,7 +1041,7 @@ e(j), and the trace of segment j + 1 the path from its own start. When the
 two paths have merged within the convergence region, the output equals
 whole-read traceback through the seam. When they have not merged, each
 segment still emits its own path within its own diagonals, so the output
-joins two different paths at diagonal 41j + 41. Bases of the step that
+joins two different paths at diagonal 30j + 30. Bases of the step that
 straddles the seam, or of the steps between the two paths' positions, can
 then be duplicated or lost, as with independent windows, and the read's base
 count counts the bases sent.
