@@ -417,8 +417,13 @@ The fields of STATUS are given in the following table.
      - 0
      - Read 0
 
-LOADED and CORE_RESET follow the core domain through synchronizers, with a
-lag of up to three ``hclk`` cycles, and ``hresetn`` does not change them.
+LOADED, CORE_RESET and the commit acknowledge follow the core domain through
+two-stage synchronizers on ``hclk``, and ``hresetn`` does not change them. A
+change at a ``clk`` edge is seen by a transfer whose address phase ends at the
+third rising edge of ``hclk`` after it, or at the fourth when the first stage
+samples the flag as it changes. A transfer whose address phase ends earlier
+sees the old value.
+
 BUSY reads 1 in any read whose address phase is at or after the data phase
 of the CTRL write that set COMMIT. It falls after the core has copied the
 table and the request and acknowledge have both returned to 0. After
@@ -426,9 +431,9 @@ table and the request and acknowledge have both returned to 0. After
 requested before the reset, in which case it reads 1 until the acknowledge
 falls.
 
-While BUSY is 1, LOADED may read either value. Once BUSY has fallen after a
-completed copy, LOADED reads 1 until the next core reset or an interrupted
-copy.
+While BUSY is 1, LOADED follows the copy as section 6.5 gives. Once BUSY has
+fallen after a completed copy, LOADED reads 1 until the next core reset or an
+interrupted copy.
 
 6.4  TABLE
 ----------
@@ -465,6 +470,39 @@ section 2.
 No read starts until LOADED is 1. After a core reset, unless a commit was
 pending, and after an AHB reset that interrupted a copy, software must commit
 a table again. Frames are still accepted until the buffers are full.
+
+The steps of a commit are counted in rising edges of ``clk`` after the
+``hclk`` edge that ends the data phase of the CTRL write, the first of them
+being edge 1. With no read in progress and too few frames buffered to start
+the next one, the steps fall on the edges given in the following table. The
+copy starts in phase 1 or 2 of a slot, which the ports do not show, so the
+start lies on edge 6, 7 or 8. The request synchronizer adds one edge when it
+samples the request as it changes, which gives the last edge of each range.
+The core's loaded flag is cleared when the copy starts, and it is set
+together with the acknowledge exactly 30 edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Step
+     - ``clk`` edge
+     - Seen at the register bus
+   * - Copy starts, loaded flag cleared
+     - 6 to 9
+     - LOADED reads 0
+   * - Copy ends, loaded flag and acknowledge set
+     - 36 to 39
+     - LOADED reads 1, TABLE writes are taken
+
+A read in progress holds the copy until the read ends, so the first edges of
+both ranges still hold but the last do not. Each change is seen on the
+register bus as section 6.3 gives, so LOADED reads 0 for the length of the
+copy, give or take one ``hclk`` cycle. The request falls at the first
+``hclk`` edge at which a transfer sees the acknowledge. The acknowledge falls
+at the third ``clk`` edge after the request falls, or at the fourth when the
+synchronizer samples the request as it changes, and BUSY then reads 0 as
+section 6.3 gives.
 
 ========================================================================
 7  Resets
