@@ -1336,6 +1336,248 @@ module djd_tb;
     load_table(first);
     for (int r = 0; r < 3; r++) send_random_read(26 + r, 26 + r);
     wait_idle();
+
+    // copy timing at the register bus
+    check_commit_timing();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Commit timing at the register bus
+  // --------------------------------------------------------------------------
+
+  // Edges of clk counted from the hclk edge that ends the CTRL write's data
+  // phase, for an idle array
+  localparam int COPY_START_FIRST = 6;
+  localparam int COPY_START_LAST  = 9;
+  localparam int COPY_EDGES       = 30;
+  localparam int ACK_FALL_FIRST   = 3;
+  localparam int ACK_FALL_LAST    = 4;
+  localparam int COMMIT_TRIALS    = 12;
+
+  realtime commit_clk_edges[$];
+  bit      commit_recording = 1'b0;
+
+  always @(posedge clk) if (commit_recording) commit_clk_edges.push_back($realtime);
+
+  // Numbers of the clk edges in [from, to], the first edge at or after the
+  // reference being edge 1. Both ends are closed because an edge of each
+  // clock at the same time may fall on either side in the simulator.
+  function automatic void edges_between(realtime reference, realtime from, realtime to,
+                                        output int first, output int last);
+    int number;
+    number = 0;
+    first  = 0;
+    last   = -1;
+    foreach (commit_clk_edges[e]) begin
+      if (commit_clk_edges[e] < reference) continue;
+      number++;
+      if (commit_clk_edges[e] >= from && commit_clk_edges[e] <= to) begin
+        if (first == 0) first = number;
+        last = number;
+      end
+    end
+  endfunction
+
+  // A flag that a transfer sees first when its address phase ends at hclk
+  // edge a changed between edges a-3 and a-2. The simulator has no
+  // metastability, so the synchronizer never adds its spare edge.
+  function automatic realtime window_start(realtime edges[$], int seen_at);
+    return (seen_at >= 3) ? edges[seen_at - 3] : 0.0;
+  endfunction
+
+  function automatic realtime window_end(realtime edges[$], int seen_at);
+    return (seen_at >= 2) ? edges[seen_at - 2] : 0.0;
+  endfunction
+
+  // A commit with a STATUS read in every hclk cycle behind the CTRL write.
+  // Read a is the one whose address phase ends at edges[a]; the write's ends
+  // at edges[0] and its data phase at edges[1].
+  task automatic commit_status_trial(int trial);
+    realtime     edges[$];
+    logic [31:0] status[int];
+    int          fall_at;
+    int          rise_at;
+    int          free_at;
+    int          fall_first, fall_last;
+    int          rise_first, rise_last;
+    int          ack_first, ack_last;
+    int          low, high;
+    int          a;
+    logic        loaded;
+
+    commit_clk_edges.delete();
+    commit_recording = 1'b1;
+    if ($realtime != ahb_last_edge) @(posedge hclk);
+    #50ps;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = ADDR_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = SIZE_WORD;
+    @(posedge hclk);
+    edges.push_back($realtime);
+    #50ps;
+    ahb_haddr  = ADDR_STATUS;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h1;
+
+    // poll until BUSY reads 0
+    free_at = -1;
+    a = 0;
+    while (free_at < 0 && a < 80) begin
+      @(posedge hclk);
+      a++;
+      edges.push_back($realtime);
+      if (!ahb_hreadyout || ahb_hresp)
+        report_error($sformatf("commit trial %0d: wait state or ERROR at hclk edge %0d", trial, a));
+      if (a >= 2) begin
+        status[a - 1] = ahb_hrdata;
+        if (!ahb_hrdata[STATUS_BUSY]) free_at = a - 1;
+      end
+      #50ps;
+      ahb_hwdata = 32'h0;
+    end
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+    ahb_last_edge = $realtime;
+    commit_recording = 1'b0;
+    if (free_at < 0) begin
+      report_error($sformatf("commit trial %0d: BUSY still 1 after %0d reads", trial, a));
+      return;
+    end
+
+    // LOADED reads 1, then 0 during the copy, then 1 again
+    fall_at = -1;
+    rise_at = -1;
+    loaded  = 1'b1;
+    for (int r = 1; r <= free_at; r++) begin
+      if (status[r][STATUS_LOADED] !== loaded) begin
+        if (loaded && fall_at < 0) fall_at = r;
+        else if (!loaded && rise_at < 0) rise_at = r;
+        else report_error($sformatf("commit trial %0d: LOADED changed again in read %0d", trial, r));
+        loaded = status[r][STATUS_LOADED];
+      end
+    end
+    if (fall_at < 0 || rise_at < 0) begin
+      report_error($sformatf("commit trial %0d: LOADED did not read 1, 0, 1 before BUSY fell (fell in read %0d, rose in %0d)",
+                             trial, fall_at, rise_at));
+      return;
+    end
+
+    edges_between(edges[1], window_start(edges, fall_at), window_end(edges, fall_at),
+                  fall_first, fall_last);
+    edges_between(edges[1], window_start(edges, rise_at), window_end(edges, rise_at),
+                  rise_first, rise_last);
+    if (fall_last < COPY_START_FIRST || fall_first > COPY_START_LAST)
+      report_error($sformatf("commit trial %0d: table_loaded fell at clk edge %0d to %0d, %0d to %0d specified",
+                             trial, fall_first, fall_last, COPY_START_FIRST, COPY_START_LAST));
+    if (rise_last < COPY_START_FIRST + COPY_EDGES || rise_first > COPY_START_LAST + COPY_EDGES)
+      report_error($sformatf("commit trial %0d: table_loaded rose at clk edge %0d to %0d, %0d to %0d specified",
+                             trial, rise_first, rise_last, COPY_START_FIRST + COPY_EDGES,
+                             COPY_START_LAST + COPY_EDGES));
+    low  = (rise_first - COPY_EDGES > fall_first) ? rise_first - COPY_EDGES : fall_first;
+    high = (rise_last - COPY_EDGES < fall_last) ? rise_last - COPY_EDGES : fall_last;
+    if (low > high)
+      report_error($sformatf("commit trial %0d: table_loaded low from clk edge %0d-%0d to %0d-%0d, not %0d edges",
+                             trial, fall_first, fall_last, rise_first, rise_last, COPY_EDGES));
+
+    // The request falls at the edge of the first read that sees LOADED,
+    // because both flags cross at the same edges here. BUSY falls when the
+    // acknowledge that follows it has crossed back.
+    edges_between(edges[rise_at], window_start(edges, free_at), window_end(edges, free_at),
+                  ack_first, ack_last);
+    if (ack_last < ACK_FALL_FIRST || ack_first > ACK_FALL_LAST)
+      report_error($sformatf("commit trial %0d: the acknowledge fell at clk edge %0d to %0d after the request, %0d to %0d specified",
+                             trial, ack_first, ack_last, ACK_FALL_FIRST, ACK_FALL_LAST));
+  endtask
+
+  // A commit with a TABLE write behind the CTRL write, repeated until one is
+  // taken. A refused write takes two cycles, so the probes' address phases
+  // end at every second hclk edge.
+  task automatic commit_lock_trial(int trial);
+    realtime edges[$];
+    int      in_flight;
+    int      taken_at;
+    int      refused_at;
+    int      ack_first, ack_last;
+    int      e;
+
+    commit_clk_edges.delete();
+    commit_recording = 1'b1;
+    if ($realtime != ahb_last_edge) @(posedge hclk);
+    #50ps;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = ADDR_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = SIZE_WORD;
+    @(posedge hclk);
+    edges.push_back($realtime);
+    #50ps;
+    ahb_haddr  = ADDR_TABLE;
+    ahb_hwdata = 32'h1;
+
+    // in_flight is the address edge of the transfer in its data phase
+    in_flight  = 0;
+    taken_at   = -1;
+    refused_at = -1;
+    e = 0;
+    while (taken_at < 0 && e < 80) begin
+      @(posedge hclk);
+      e++;
+      edges.push_back($realtime);
+      if (ahb_hreadyout) begin
+        if (in_flight == 0 && ahb_hresp)
+          report_error($sformatf("commit trial %0d: CTRL write refused", trial));
+        else if (in_flight > 0 && ahb_hresp) refused_at = in_flight;
+        else if (in_flight > 0) taken_at = in_flight;
+        in_flight = e;
+      end else if (!ahb_hresp) begin
+        report_error($sformatf("commit trial %0d: OKAY wait state on a TABLE write", trial));
+      end
+      #50ps;
+      ahb_hwdata = master_table[0];
+      if (taken_at >= 0) begin
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+    end
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp)
+      report_error($sformatf("commit trial %0d: TABLE write after the acknowledge refused", trial));
+    ahb_last_edge = $realtime;
+    commit_recording = 1'b0;
+    if (taken_at < 0 || refused_at != taken_at - 2) begin
+      report_error($sformatf("commit trial %0d: no TABLE write taken after a refused one (taken %0d, refused %0d)",
+                             trial, taken_at, refused_at));
+      return;
+    end
+
+    // the acknowledge rose with table_loaded
+    edges_between(edges[1], window_start(edges, refused_at + 1), window_end(edges, taken_at),
+                  ack_first, ack_last);
+    if (ack_last < COPY_START_FIRST + COPY_EDGES || ack_first > COPY_START_LAST + COPY_EDGES)
+      report_error($sformatf("commit trial %0d: the acknowledge rose at clk edge %0d to %0d, %0d to %0d specified",
+                             trial, ack_first, ack_last, COPY_START_FIRST + COPY_EDGES,
+                             COPY_START_LAST + COPY_EDGES));
+  endtask
+
+  // Commits of an idle array at spread alignments of the clocks and the
+  // loop phase
+  task automatic check_commit_timing();
+    logic [31:0] status;
+    wait_idle();
+    read_status(status);
+    if (status[STATUS_BUSY] || !status[STATUS_LOADED])
+      report_error($sformatf("STATUS %h before the commit timing trials", status));
+    for (int trial = 0; trial < COMMIT_TRIALS; trial++) begin
+      wait_cycles(1 + 5 * trial);
+      commit_status_trial(trial);
+      wait_cycles(3 + 7 * trial);
+      commit_lock_trial(trial);
+      wait_commit();
+    end
   endtask
 
   // --------------------------------------------------------------------------
