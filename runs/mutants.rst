@@ -66,8 +66,8 @@ survivor 15 has not been run yet.
 The top's first whole sign-off of run top-c passed its mutant check with six
 survivors. Two are answered by new checks. Of the four that were recorded as
 equivalent, survivor 111 is now proved with the equivalence checker,
-survivor 100 is shown not to be equivalent, and survivors 28 and 101 stay
-unproven (section 3).
+survivor 100 is shown not to be equivalent and is answered in section 5, and
+survivors 28 and 101 stay unproven (section 3).
 
 =========  ======================================  ============================================
 survivor   mutation                                outcome
@@ -88,12 +88,12 @@ survivor   mutation                                outcome
                                                    origin code 7 for code 0, which is written
                                                    to the traceback banks, and their metrics
                                                    change (section 3.3)
-100        rtl/djd_table_commit.sv line 108,       not equivalent: ``make mutant-equiv-top100``
-           claim wait starts counted out           differs at trn_wr_data_read[0] in frame 24;
-                                                   the copy starts 0, 1, 3 or 4 cycles earlier
-                                                   by loop phase, and no read can start in
-                                                   them; no test is written (section 3.3), and
-                                                   the survivor stays open
+100        rtl/djd_table_commit.sv line 108,       answered (section 5): the copy starts 0, 1,
+           claim wait starts counted out           3 or 4 cycles earlier by loop phase, which
+                                                   the interface specification now rules out
+                                                   and the commit test measures; ``make
+                                                   mutant-equiv-top100`` differs at
+                                                   trn_wr_data_read[0] in frame 24
 101        rtl/djd_steering.sv line 147, the       unproven: the sequencer's side is proved
            diagonal count keeps no reset           (``make mutant-equiv-run-order``), the
                                                    steering's side ends without an answer
@@ -112,7 +112,7 @@ within four cycles. All bench runs pass on the design and on the four
 mutants first recorded as equivalent. The second whole run of top-c, with
 the tile's new test but before the two new checks, already caught survivor
 0; survivors 16, 28, 100, 101 and 111 remained in it. Whether the next draw
-catches survivor 16 has not been run.
+catches survivor 16 has not been run. Survivor 100 is answered in section 5.
 
 3  Equivalence runs
 ===================
@@ -280,10 +280,10 @@ an invariant.
 Survivor 100 is not equivalent. The claim's two-cycle wait is redundant,
 since the idle flag is low in the cycle after any decision that starts a
 read, so the earlier copy never meets a read. It moves the tile writes, the
-acknowledge and ``table_loaded`` earlier by up to four cycles. No test is
-written for it, because neither specification gives the acknowledge or
-LOADED an earliest time at the ports. The interface bounds their lag only
-from above, so the earlier copy breaks no stated rule.
+acknowledge and ``table_loaded`` earlier by up to four cycles. While the
+interface bounded their lag only from above, the earlier copy broke no
+stated rule. The interface specification, section 6.5, now gives their
+earliest edges, and section 5 gives the check that catches it.
 
 4  Draws on the segment traceback
 =================================
@@ -308,8 +308,8 @@ survivor   mutation                                outcome
                                                    "read 9: base 0 is 3, model 0 (got
                                                    TAAAAAAA, model AA)" and the same for read
                                                    10, the two reads that start in tile 6
-104        rtl/djd_table_commit.sv line 108,       not equivalent and not killed, as survivor
-(default)  claim wait constant bit inverted        100 of section 2
+104        rtl/djd_table_commit.sv line 108,       answered (section 5), the same edit as
+(default)  claim wait constant bit inverted        survivor 100 of section 2
 106        rtl/djd_steering.sv line 147, the       unproven, as survivor 101 of section 2 (the
 (default)  diagonal count keeps no reset           same register)
 23         rtl/djd_sequencer.sv line 370, slot D   unproven: the extra injection of slot D has
@@ -331,3 +331,62 @@ survivor   mutation                                outcome
 The default draw caught 29 of 30 mutants (one proved equivalent by the
 check itself) and 17 of 20 control mutants, and the draw of seed 2 caught
 29 of 30 and 18 of 20, against bars of 85% and 70%.
+
+5  Commit timing
+================
+
+Survivor 100 of section 2 and survivor 104 of section 4 are one edit in two
+draws: ``claim_wait <= '0`` at rtl/djd_table_commit.sv line 108 becomes
+``2'b10``. The claim is then settled as soon as the request is seen, and
+the copy starts 0, 1, 3 or 4 clk edges early by the loop phase. Neither
+specification gave an earliest edge for the copy, so no test could fail on
+it. The interface specification, section 6.5, now gives the edges, counted
+from the hclk edge that ends the CTRL write's data phase: the copy starts
+and clears the loaded flag at edge 6 to 9, and the flag and the acknowledge
+are set 30 edges later, at 36 to 39. Section 6.3 gives how the register
+bus sees each change.
+
+The commit test (run ``reset_ahb,commit``) now ends with twelve pairs of
+commits of an idle array, at clock and loop-phase alignments spread by the
+waits between them. One commit of each pair reads STATUS in every hclk
+cycle and places each change of LOADED and BUSY in a window of clk edges,
+and the other writes TABLE until a write is taken, which places the
+acknowledge. A window that holds no edge of the specified range fails.
+
+The check was first run on copies of the RTL in the build folder, built with
+the bench. Its results are given in the following table.
+
+==================================  ===============================================
+RTL                                 run ``reset_ahb,commit``
+==================================  ===============================================
+design                              BENCH PASS
+``claim_wait`` reset ``2'b10``      BENCH FAIL: 10 errors, first "commit trial 2:
+(survivors 100 and 104)             table_loaded rose at clk edge 34 to 35, 36 to
+                                    39 specified"
+``claim_wait`` reset ``2'b01``      BENCH FAIL: 8 errors, as above
+==================================  ===============================================
+
+The default draw (``signoff run signoff/djd_decoder.toml --only mutants``)
+was then run with the bench before and after the change. The results are
+given in the following table.
+
+=========  ===================================  ===================================
+item       bench of commit f6c1fdf              with the commit timing check
+=========  ===================================  ===================================
+all        29 of 30 (96.7%), survivor 29,       29 of 30 (96.7%), survivor 29,
+           mutant 9 proved equivalent           mutant 9 proved equivalent
+control    19 of 20 (95%), survivor 104,        20 of 20 (100%), 104 caught by
+           99 proved, 106 set aside             ``reset_ahb,commit``, 99 proved,
+                                                106 set aside
+time       1129 s                               1102 s
+=========  ===================================  ===================================
+
+Both runs, and the mutant builds above, used a copy of the tree in the build
+folder with model/djd_model_pkg.sv and model/djd_model_check.sv of commit
+e57c615, whose segment sizes (S = 41, L = 40) are those of the RTL. With the
+model of commit f6c1fdf (S = 30, L = 44) the check stops before any mutant,
+because the bench fails with no mutant on: "run test=random,seed=1 of djd_tb
+does not pass on the RTL as Yosys reads it: ... read 12: base 2 is 2, model
+0". The mutant check fails on that ground until the RTL takes the model's
+sizes. All twelve bench runs passed on the copy (``tb/run.sh``, 32.8 s of
+runs in all).
