@@ -419,10 +419,10 @@ The fields of STATUS are given in the following table.
 
 LOADED, CORE_RESET and the commit acknowledge follow the core domain through
 two-stage synchronizers on ``hclk``, and ``hresetn`` does not change them. A
-change at a ``clk`` edge is seen by a transfer whose address phase ends at the
-third rising edge of ``hclk`` after it, or at the fourth when the first stage
-samples the flag as it changes. A transfer whose address phase ends earlier
-sees the old value.
+change of one of them is seen by a transfer whose address phase ends at the
+third rising edge of ``hclk`` after the change, or at the fourth when the
+first stage samples the flag as it changes. A transfer whose address phase
+ends earlier sees the old value.
 
 BUSY reads 1 in any read whose address phase is at or after the data phase
 of the CTRL write that set COMMIT. It falls after the core has copied the
