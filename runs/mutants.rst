@@ -13,7 +13,8 @@ The tile's whole sign-off of run tile-c passed its mutant check with five
 survivors. Each was worked through against the specification. One is
 answered by a new test. Of the four that were recorded as equivalent on
 reasoning alone, one is now proved with the equivalence checker and three
-stay unproven (section 3). The design and the draw were left as they are.
+stay unproven (sections 3 and 6). The design and the draw were left as they
+are.
 
 =========  ======================================  ============================================
 survivor   mutation                                outcome
@@ -67,7 +68,7 @@ The top's first whole sign-off of run top-c passed its mutant check with six
 survivors. Two are answered by new checks. Of the four that were recorded as
 equivalent, survivor 111 is now proved with the equivalence checker,
 survivor 100 is shown not to be equivalent and is answered in section 5, and
-survivors 28 and 101 stay unproven (section 3).
+survivors 28 and 101 stay unproven (sections 3 and 6).
 
 =========  ======================================  ============================================
 survivor   mutation                                outcome
@@ -299,8 +300,8 @@ store holds in either draw was caught, most by the ``short,origin`` and
 =========  ======================================  ============================================
 survivor   mutation                                outcome
 =========  ======================================  ============================================
-29         rtl/djd_sequencer.sv line 433, first    unproven, as survivor 28 of section 2 (the
-(default)  leaf of tile 9 stuck at 0               same leaf)
+29         rtl/djd_sequencer.sv line 433, first    no port difference (section 6), as
+(default)  leaf of tile 9 stuck at 0               survivor 28 of section 2 (the same leaf)
 101        rtl/djd_tile_control.sv line 74, the    answered: the wrap run now sends reads
 (default)  tie term of the tile best stuck at 1    whose sixteen states tie everywhere, with
            in tile 6                               a trace start in every tile; on the
@@ -310,12 +311,13 @@ survivor   mutation                                outcome
                                                    10, the two reads that start in tile 6
 104        rtl/djd_table_commit.sv line 108,       answered (section 5), the same edit as
 (default)  claim wait constant bit inverted        survivor 100 of section 2
-106        rtl/djd_steering.sv line 147, the       unproven, as survivor 101 of section 2 (the
-(default)  diagonal count keeps no reset           same register)
+106        rtl/djd_steering.sv line 147, the       no port difference (section 6), as survivor
+(default)  diagonal count keeps no reset           101 of section 2 (the same register)
 23         rtl/djd_sequencer.sv line 370, slot D   unproven: the extra injection of slot D has
 (seed 2)   injects a frame                         an index past the strand's end, so it is
                                                    injected invalid without a buffer read, and
                                                    the drain slots use no frame; not proved
+                                                   (section 6)
 94         rtl/djd_feeder.sv line 132,             unproven: the flag is read only in the
 (seed 2)   inject_before_taken stuck at 0          cycle after a read's last beat was taken,
                                                    before its end is queued, and with a pop;
@@ -323,9 +325,9 @@ survivor   mutation                                outcome
                                                    head, which that beat has not yet reached
                                                    through the stage and the buffer; eqcheck
                                                    found no relation (section 3.3)
-105        rtl/djd_metric_history.sv line 50, the  unproven, of the kind of survivor 19 of
-(seed 2)   valid history of tile 5, cell 2 keeps   section 1
-           no reset
+105        rtl/djd_metric_history.sv line 50, the  proved by ``make mutant-equiv-tile96``, the
+(seed 2)   valid history of tile 5, cell 2 keeps   same edit as tile survivor 96 in another
+           no reset                                history with the same drivers (section 6)
 =========  ======================================  ============================================
 
 The default draw caught 29 of 30 mutants (one proved equivalent by the
@@ -390,3 +392,88 @@ does not pass on the RTL as Yosys reads it: ... read 12: base 2 is 2, model
 0". The mutant check fails on that ground until the RTL takes the model's
 sizes. All twelve bench runs passed on the copy (``tb/run.sh``, 32.8 s of
 runs in all).
+
+6  Survivors without a difference at the ports
+==============================================
+
+The survivors still open were worked through again for a difference at a
+port or a register that a test could show. None was found. Survivor 105 is
+proved equivalent by an existing run, and for the others the following table
+gives the reason that no difference can reach a port or a register. These
+reasons are arguments from the RTL, not proofs, and none of these survivors
+has a test. Four facts carry most of the reasons. A cell is valid only
+when both its frames are valid, which is inside the lattice. Diagonal 0 takes
+no candidate from before it, and diagonal 1 no joint candidate. A valid
+result takes only valid candidates, and from diagonal 1 on every lattice cell
+of the band is valid. Traceback follows only the codes of valid cells, and
+the score beat and the band best carry only valid metrics.
+
+=============  ======================================  ============================================
+survivor       mutation                                why no port or register can show it
+=============  ======================================  ============================================
+tile 18, 19    cell 1's valid history resets to 0001   The stray bit reaches stay_valid three loop
+                                                       edges after the reset, in the flush slot,
+                                                       while every frame is still reset invalid,
+                                                       so no valid bit changes. Only metrics and
+                                                       codes of invalid cells change, which the
+                                                       four facts keep from every port.
+tile 102       cell 2's complement-stay valid also     With sh = 0 the candidate of lattice cell
+               takes the cell above when sh = 0        (i, j) is (i, j-1) at the same position,
+                                                       and the cell above is (i+1, j-2). That one
+                                                       is valid only with j >= 2, and then
+                                                       (i, j-1) is a lattice cell of the band
+                                                       after diagonal 0, so it is valid already.
+                                                       A lattice cell's candidates therefore do
+                                                       not change, and cells outside the lattice
+                                                       stay invalid.
+tile 108       the template frame gate loses its       The template frames keep their values
+               reset term                              through a core reset. Every read starts
+                                                       with 36 preload cycles in which both
+                                                       chains shift, which replace all 36 frames
+                                                       before diagonal 0, and diagonal 0 takes
+                                                       nothing from before it.
+top 23         slot D of a read's final diagonal       Rule 1 keeps the end cell in the band, so
+               injects a frame                         the frame injected after diagonal D has an
+                                                       index past its strand's end. The feeder
+                                                       sends it invalid without a buffer read,
+                                                       the read end flushes its queue, and the
+                                                       frame reaches only drain diagonals, which
+                                                       write no decisions.
+top 28, 29     tile 9's first leaf stuck at 0          Tile 9 holds p = 27 to 29, and the lattice
+                                                       cells of diagonals 0 and 1 lie at p = 23
+                                                       and 24, so tile 9's cells stay invalid on
+                                                       both diagonals whatever the flag. From
+                                                       diagonal 2 on the flag is not used.
+top 94         inject_before_taken stuck at 0          The term counts only in the cycle after a
+                                                       read's last beat is taken, before its end
+                                                       is queued, and with a pop. The final frame
+                                                       is then still on its way through the stage
+                                                       and the buffer, so the term is 0 in the
+                                                       design as well (section 3.3). Not proved.
+top 101, 106   the steering's diagonal count keeps     The count is read only in run slots, and
+               no reset                                the sequencer gives none after a reset
+                                                       before a preload slot (``make
+                                                       mutant-equiv-run-order``), which clears
+                                                       it. The current check sets 106 aside as
+                                                       touching only unused reads.
+top 105        the valid history of tile 5, cell 2     Proved: the edit of tile survivor 96 in
+               keeps no reset                          another history. Both histories take a
+                                                       valid register that the tile reset clears,
+                                                       their clock gates open during the reset,
+                                                       and their output is read only into
+                                                       s1_joint_valid registers that the reset
+                                                       clears, which is the context of ``make
+                                                       mutant-equiv-tile96``. That run gives
+                                                       EQUIVALENT again on the current RTL (5 s).
+=============  ======================================  ============================================
+
+The decision writer drives the codes of invalid cells onto the traceback
+macros' data pins, so an equivalence check that compares the macros at
+their pins still finds survivors 18, 19, 102 and 28 different (section 3.2).
+That difference stays inside the block.
+
+The draw of seed 2 was run again with the commit timing check, on the same
+copy of the tree as section 5 (``signoff run signoff/djd_decoder.toml --only
+mutants --seed 2``, 954 s). It passed with 29 of 30 mutants and 18 of 20
+control mutants caught, and its survivors are still 23, 94 and 105 of the
+table above, as in section 4.
