@@ -70,7 +70,8 @@
       "+test=wrap",
       "+test=review,seam",
       "+test=bank",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=held +timeout_cycles=800000"
     ]
   },
   "spec": "doc/plan.rst",

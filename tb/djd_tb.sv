@@ -2218,15 +2218,229 @@ module djd_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Held output with captures in consecutive slots
+  // --------------------------------------------------------------------------
+
+  // Slot decisions are counted in slots: a held slot is decided again in
+  // every slot until it goes. A paired hold is a capture slot held while the
+  // slot before it also captured, and a busy-unit hold is one of those held
+  // only because the next request's unit is busy, with no request waiting.
+  int held_paired      = 0;
+  int held_busy_unit   = 0;
+  int held_by_output   = 0;
+  int held_captures    = 0;
+  int held_dispatches  = 0;
+
+  localparam int HELD_CYCLES    = 20000;
+  localparam int HELD_FOLLOWING = 900;
+
+`ifdef DJD_TB_PROBES
+  always @(posedge clk) begin
+    if (rst_n && dut.u_sequencer.decide
+        && (dut.u_sequencer.state == 2'd2 || dut.u_sequencer.state == 2'd3)) begin
+      if (dut.u_sequencer.capture_slot && dut.u_sequencer.capture_history[4]) begin
+        held_paired++;
+        if (!dut.u_sequencer.request_blocked) held_busy_unit++;
+      end
+      if (!base_axis_tready
+          && (dut.u_sequencer.capture_slot
+              || (dut.u_sequencer.state == 2'd2 && dut.u_sequencer.store_hold)))
+        held_by_output++;
+    end
+
+    // A capture into a full request register that passes nothing on loses a trace
+    if (rst_n && dut.u_traceback.capture) begin
+      held_captures++;
+      if (dut.u_traceback.request_pending && !dut.u_traceback.dispatch)
+        report_error($sformatf("trace request of diagonal number %0d lost to the capture of number %0d",
+                               dut.u_traceback.request.diagonal, dut.u_traceback.ending.index));
+    end
+    if (rst_n && dut.u_traceback.dispatch) held_dispatches++;
+  end
+`endif
+
+  function automatic void held_counts_clear();
+    held_paired     = 0;
+    held_busy_unit  = 0;
+    held_by_output  = 0;
+    held_captures   = 0;
+    held_dispatches = 0;
+  endfunction
+
+  // Every trace of the model must have been captured and passed to a unit
+  function automatic void held_check_traces(string what, int traces);
+    if (!PROBES) return;
+    if (held_captures != traces || held_dispatches != traces)
+      report_error($sformatf("%s: %0d captures and %0d requests passed, %0d traces in the model",
+                             what, held_captures, held_dispatches, traces));
+  endfunction
+
+  // Joint shifts at -30 lose to two free single-strand stays on zero
+  // emissions, but win where the frames peak on a base path.
+  function automatic void held_shift_table(output table_t words);
+    int scores[7] = '{-128, -30, -30, -30, -30, 0, 0};
+    code_table(scores, words);
+  endfunction
+
+  // Reads whose best path is single-strand stays on zero emissions, with
+  // only the origin's two bases. With bases_to > 0 the first frames peak on
+  // a random base path, so on the shift table the segments up to about
+  // diagonal 2 * bases_to give bases and the rest none.
+  task automatic send_stay_read(int final_diagonal, int bases_to);
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    base_t path[$];
+    int lengths[2];
+    split_read(final_diagonal, lengths);
+    if (bases_to > 0) begin
+      random_sequence(bases_to + 1, path);
+      sequence_read(path, 100, 0, template_frames, complement_frames);
+    end
+    while (template_frames.size() < lengths[0]) template_frames.push_back(uniform_frame(8'd0));
+    while (complement_frames.size() < lengths[1]) complement_frames.push_back(uniform_frame(8'd0));
+    send_read(template_frames, complement_frames);
+    if (bases_to == 0 && expect_queue[$].count != 16'd2)
+      report_error($sformatf("read of stays (D = %0d) gives %0d bases in the model, the origin's 2 intended",
+                             final_diagonal, expect_queue[$].count));
+    if (bases_to > 0 && expect_queue[$].count < 16'd34)
+      report_error($sformatf("read of D = %0d gives %0d bases in the model, at least the 34 that stall the base output intended",
+                             final_diagonal, expect_queue[$].count));
+  endtask
+
+  // The first read after a core reset, with the output held from its start.
+  // A long read behind it fills the frame buffers, so the inputs stop once
+  // the array holds.
+  task automatic held_case(int final_diagonal, int bases_to, int table_kind, bit needs_busy_unit);
+    table_t words;
+    frame_t template_frames[$];
+    frame_t complement_frames[$];
+    base_t path[$];
+    int lengths[2];
+    int traces;
+    int accepted;
+    string what;
+    what = $sformatf("D = %0d, %s", final_diagonal,
+                     (table_kind == 0) ? "workload table"
+                     : (bases_to > 0) ? "stays after joint shifts" : "stays only");
+    case (table_kind)
+      0:       likelihood_table(words);
+      1:       stay_table(words);
+      default: held_shift_table(words);
+    endcase
+    bring_up(words);
+    held_counts_clear();
+
+    sink_stall = 1'b1;
+    stall_expected = 1'b1;
+    if (table_kind != 0) begin
+      send_stay_read(final_diagonal, bases_to);
+      traces = expect_queue[$].trace_start.size();
+      random_sequence(HELD_FOLLOWING + 1, path);
+      sequence_read(path, 100, 0, template_frames, complement_frames);
+      send_read(template_frames, complement_frames);
+    end else begin
+      split_read(final_diagonal, lengths);
+      send_derived_read(lengths[0], lengths[1]);
+      traces = expect_queue[$].trace_start.size();
+      send_derived_read(HELD_FOLLOWING, HELD_FOLLOWING);
+    end
+    traces += expect_queue[$].trace_start.size();
+
+    wait_cycles(HELD_CYCLES - 2000);
+    accepted = source_sent[0] + source_sent[1];
+    wait_cycles(2000);
+    if (source_sent[0] + source_sent[1] != accepted || source_queue[0].size() + source_queue[1].size() == 0)
+      report_error($sformatf("%s: inputs still took frames at the end of %0d held cycles (%0d of them in the last 2000, %0d left)",
+                             what, HELD_CYCLES, source_sent[0] + source_sent[1] - accepted,
+                             source_queue[0].size() + source_queue[1].size()));
+    sink_stall = 1'b0;
+    stall_expected = 1'b0;
+    wait_idle(60000);
+
+    $display("held %s: %0d slot decisions held with the output stalled, %0d paired capture holds, %0d by a busy unit alone, %0d traces",
+             what, held_by_output, held_paired, held_busy_unit, held_captures);
+    held_check_traces(what, traces);
+    if (PROBES && held_by_output == 0)
+      report_error($sformatf("%s: the held output never held the array", what));
+    if (PROBES && needs_busy_unit && held_busy_unit == 0)
+      report_error($sformatf("%s: no capture was held for the busy unit of the capture before it", what));
+  endtask
+
+  bit held_stalls_on = 1'b0;
+  bit held_stalls_running = 1'b0;
+
+  task automatic held_random_stalls();
+    held_stalls_running = 1'b1;
+    while (held_stalls_on) begin
+      wait_cycles(50 + int'($urandom_range(550)));
+      stall_output(1000 + int'($urandom_range(5000)));
+    end
+    held_stalls_running = 1'b0;
+  endtask
+
+  task automatic test_held();
+    table_t words;
+    int finals[$];
+    int traces;
+
+    // The review's reads. The base output takes 33 bases before it stalls
+    // traceback, so on these reads every unit is free at the last two
+    // captures and no paired hold is expected.
+    held_case(164, 0, 0, 1'b0);
+    held_case(194, 0, 0, 1'b0);
+    held_case(224, 0, 0, 1'b0);
+    held_case(254, 0, 0, 1'b0);
+    held_case(254, 0, 1, 1'b0);
+
+    // Segments 0 to 2 give 45 or so bases, which stall unit 2 with segment
+    // 2's bases. It then ends segment 5 with none and cannot take segment 8,
+    // captured in the slot before the final capture.
+    held_case(trace_start(8) + 1, 47, 2, 1'b1);
+
+    // The last segment's capture and the final one in consecutive slots,
+    // D = e(J-1) + 1, back to back under long random stalls
+    repeat (3) begin
+      int round[$];
+      for (int segment = 0; segment < 8; segment++) round.push_back(trace_start(segment) + 1);
+      round.shuffle();
+      finals = {finals, round};
+    end
+    likelihood_table(words);
+    bring_up(words);
+    held_counts_clear();
+    traces = 0;
+    foreach (finals[r]) begin
+      int lengths[2];
+      split_read(finals[r], lengths);
+      send_derived_read(lengths[0], lengths[1]);
+      traces += expect_queue[$].trace_start.size();
+    end
+    held_stalls_on = 1'b1;
+    fork
+      held_random_stalls();
+    join_none
+    wait_idle(400000);
+    held_stalls_on = 1'b0;
+    wait (!held_stalls_running);
+    $display("held D = %s back to back: %0d slot decisions held with the output stalled, %0d paired capture holds, %0d by a busy unit alone, %0d traces",
+             number_list(finals), held_by_output, held_paired, held_busy_unit, held_captures);
+    held_check_traces("reads of D = e(J-1) + 1", traces);
+    if (PROBES && (held_by_output == 0 || held_busy_unit == 0))
+      report_error("reads of D = e(J-1) + 1: the random stalls never held a capture for the busy unit of the capture before it");
+    if (!PROBES)
+      $display("note: built without DJD_TB_PROBES, so holds and trace requests were not observed");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
   // Each test runs in a process of its own. The simulator compiles a process
   // with every task that it calls in one function, and one process for all
   // tests took over 20 minutes to compile.
-  string test_names[15] = '{"workload", "random", "short", "long", "stall", "reset_core", "reset_ahb",
+  string test_names[16] = '{"workload", "random", "short", "long", "stall", "reset_core", "reset_ahb",
                             "commit", "wrap", "review", "origin", "seam", "sequence", "lengths",
-                            "bank"};
+                            "bank", "held"};
   int    test_request   = -1;
 
   initial forever begin wait (test_request == 0); test_workload(); test_request = -1; end
@@ -2244,6 +2458,7 @@ module djd_tb;
   initial forever begin wait (test_request == 12); test_sequence(); test_request = -1; end
   initial forever begin wait (test_request == 13); test_lengths(); test_request = -1; end
   initial forever begin wait (test_request == 14); test_bank(); test_request = -1; end
+  initial forever begin wait (test_request == 15); test_held(); test_request = -1; end
 
   task automatic run_test(string name);
     int found[$];
