@@ -486,11 +486,12 @@ following table, the most severe first.
        request in the cycle of the decision, because it is still tracing or
        its bases block it (section 9.3). Only final captures, in drain
        slots, can be held by it.
-     - None. A new test is needed: after a core reset, reads of D = 164,
-       194, 224 and 254 with the output held from the read's start for
-       20,000 cycles and then freed, with the workload's table and with a
-       table that has no joint step, checking every read's bases, count
-       and score beat against the model
+     - Bench run held: after a core reset, reads of D = 164, 194, 224 and
+       254 with the output held for 20,000 cycles (these do not reach the
+       case, since a unit takes a request while the bases of its last
+       trace wait), a built read of D = 314 that does (2 slot decisions
+       held by the busy unit alone), and 24 reads of D = e(J-1) + 1 with
+       random output stalls, every read against the model
      - script: fails on the rule as written, passes with the fix (1,600
        held-output runs)
    * - U2
@@ -547,8 +548,9 @@ following table, the most severe first.
        wrong, but after power-up they are unknown in a four-state
        simulation.
      - low
-     - Section 9.3 states that the shifts of numbers before the read's
-       diagonal 0 are taken as 0 when the next cell is formed.
+     - Proposed: take the shifts before diagonal 0 as 0. Applied instead:
+       section 9.2 states that those entries reach only the next cell of a
+       step that stops and never an output, and the RTL is unchanged.
      - None. A new test is needed: a four-state simulation from power-up
        with a core reset in mid-trace and then reads of D = 1 to 3,
        checking that no store read address is unknown
