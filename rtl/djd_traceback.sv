@@ -255,6 +255,12 @@ module djd_traceback
     return (unit == 2'(UNITS - 1)) ? 2'd0 : unit + 2'd1;
   endfunction
 
+  // A unit number past the last unit, which the counters never hold, is
+  // taken as unit 0, so that every netlist selects a defined unit there.
+  function automatic logic [1:0] unit_index(logic [1:0] unit);
+    return (unit >= 2'(UNITS)) ? 2'd0 : unit;
+  endfunction
+
   slot_tag_t  ending;
   logic       capture;
   request_t   request;
@@ -267,7 +273,7 @@ module djd_traceback
 
   assign ending   = slot_history[CAPTURE_AGE-1];
   assign capture  = advance & (phase == 2'd3) & ending.run & (ending.last | ending.segment_end);
-  assign dispatch = request_pending & unit_idle[request_unit];
+  assign dispatch = request_pending & unit_idle[unit_index(request_unit)];
 
   logic [1:0] request_offset;
 
@@ -275,14 +281,14 @@ module djd_traceback
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      unit_taken[unit] = dispatch & (request_unit == 2'(unit));
+      unit_taken[unit] = dispatch & (unit_index(request_unit) == 2'(unit));
     end
   end
 
   // For the sequencer's capture hold: the waiting request stays in the
   // register, or the unit of the next request is still tracing.
-  assign request_blocked = request_pending & ~unit_idle[request_unit];
-  assign next_unit_busy  = ~unit_idle[request_pending ? unit_after(request_unit) : request_unit];
+  assign request_blocked = request_pending & ~unit_idle[unit_index(request_unit)];
+  assign next_unit_busy  = ~unit_idle[unit_index(request_pending ? unit_after(request_unit) : request_unit)];
 
   // A segment trace emits the SEGMENT diagonals after the last one emitted,
   // and the final trace everything up to D.
@@ -696,17 +702,20 @@ module djd_traceback
   logic pop_skip;
 
   assign output_free = (~base_valid | base_ready) & (~end_valid | end_ready);
-  assign pop_base    = output_free & sending[output_unit] & (stack_count[output_unit] != '0);
-  assign pop_end     = output_free & sending[output_unit] & (stack_count[output_unit] == '0) & send_final[output_unit];
-  assign pop_skip    = sending[output_unit] & (stack_count[output_unit] == '0) & ~send_final[output_unit];
+  logic [1:0] output_index;
+
+  assign output_index = unit_index(output_unit);
+  assign pop_base     = output_free & sending[output_index] & (stack_count[output_index] != '0);
+  assign pop_end      = output_free & sending[output_index] & (stack_count[output_index] == '0) & send_final[output_index];
+  assign pop_skip     = sending[output_index] & (stack_count[output_index] == '0) & ~send_final[output_index];
 
   logic popped [UNITS];
   logic closed [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      popped[unit] = pop_base & (output_unit == 2'(unit));
-      closed[unit] = (pop_end | pop_skip) & (output_unit == 2'(unit));
+      popped[unit] = pop_base & (output_index == 2'(unit));
+      closed[unit] = (pop_end | pop_skip) & (output_index == 2'(unit));
     end
   end
 
@@ -764,13 +773,13 @@ module djd_traceback
       end
       if (pop_base) begin
         for (int entry = 0; entry < TRACE_DEPTH; entry++) begin
-          if (stack_count[output_unit] == COUNT_W'(entry + 1)) begin
-            base <= stack[output_unit][entry];
+          if (stack_count[output_index] == COUNT_W'(entry + 1)) begin
+            base <= stack[output_index][entry];
           end
         end
       end
       if (pop_end) begin
-        score <= send_score[output_unit];
+        score <= send_score[output_index];
       end
       if (pop_end || pop_skip) begin
         output_unit <= unit_after(output_unit);
