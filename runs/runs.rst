@@ -17,7 +17,7 @@ changes not yet committed. Their files were committed again as the commits
 that follow dcf9d22, and run release-3 built and checked commit 76fd456 of
 this history from a clean checkout. Runs store-1 to store-4 built the
 170-diagonal traceback store in the working checkout (runs/store-a.rst),
-and the README's figures come from them and from run release-3.
+and runs trace3-1 to trace3-5 the three trace units (runs/trace3.rst).
 
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
 run            level    commit     stage        WNS      TNS      hold       ovfl    DRC    area and cells
@@ -55,4 +55,8 @@ store-2        top      e8eb240    routed       +32.7    0        +8.7       \- 
 store-3        top      d8870c0    routed       +31.1    0        +8.7       \-      0      52,497 cells, 62.3%
 store-3        top      8fcb7dc    sign-off     +32.4    0        +8.4 FF    \-      \-     25 items passed, stopped in DRC, no verdict
 store-4        top      61e93e2    routed       +40.5    0        +6.2       \-      0      52,103 cells, 62.3%, routed top equal to RTL
+trace3-1       top      b129f90    routed       -124.0   -24995   +8.4       \-      0      55,325 cells, read data to read address
+trace3-2       top      bc41cb2    routed       +12.2    0        +5.5       \-      0      55,486 cells, utilization 62.58% failed
+trace3-4       top      25a1d46    routed       +19.3    0        +9.4       \-      0      51,825 cells, 62.3%, RTL equivalence undecided
+trace3-5       top      169f2c1    routed       +23.9    0        +9.0       \-      0      53,300 cells, 62.4%, synthesized top equal to RTL
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

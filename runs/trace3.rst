@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ################################################################
-Runs trace3-1 to trace3-4: three trace units and a 44-diagonal region
+Runs trace3-1 to trace3-5: three trace units and a 44-diagonal region
 ################################################################
 
 With two trace units the region was at most 40 diagonals, and the project
@@ -72,6 +72,7 @@ trace3-2   bc41cb2    +12.2      +5.5       55,486     62.58%     SLVT swap of t
 trace3-3   (work)     -15.4      +8.7       55,466     62.54%     cell position through offsets to addresses
 trace3-3   (work)     +24.5      +8.1       54,827     62.52%     shared next-cell block; utilization fails
 trace3-4   25a1d46    +19.3      +9.4       51,825     62.3%      band best from the tile ports
+trace3-5   169f2c1    +23.9      +9.0       53,300     62.4%      unit indices defined; RTL equivalence proved
 =========  =========  =========  =========  =========  =========  ===========================================
 
 Run trace3-1 had the register of the read address after the code select,
@@ -94,3 +95,23 @@ cell once, for the unit in its read cycle, and met timing at 62.52%.
 Run trace3-4 also dropped the band best tree's first register level, since
 the tiles load their best once a slot (with one more level removed, every bench
 run fails), and passed at 62.3% with 51,825 cells.
+
+Its project checks passed the flow check, floorplan, loads, and flat timing
+at SS and FF in the functional mode (band ends to steering 30.3 ps at SS,
+25 ps required), but the equivalence of the routed top with the RTL ended
+INCONCLUSIVE::
+
+    diagnosis: no trace: runs made paired registers differ, but no port
+      showed it; 220 registers of the golden stayed unknown
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted
+
+The synthesized netlist ended the same way, and so did those of commit
+b129f90, of the working RTL with the tile registers put back, and of the
+working RTL with a budget of 2,400 s in place of 900 s (runs in copies
+outside the repository). The sign-off command's own equivalence item
+passed on trace3-4's layout (6 of 6). The cause was in the RTL: the 2-bit
+request and output unit counters never hold 3, but an index of 3 read an
+undefined array entry in the reference. With every such index taken through
+a function that maps 3 to unit 0 (commit 169f2c1), the synthesized netlist
+is EQUIVALENT. Run trace3-5 is the layout of that commit, which the release
+run builds again from a clean checkout.
