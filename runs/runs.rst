@@ -55,6 +55,8 @@ store-2        top      e8eb240    routed       +32.7    0        +8.7       \- 
 store-3        top      d8870c0    routed       +31.1    0        +8.7       \-      0      52,497 cells, 62.3%
 store-3        top      8fcb7dc    sign-off     +32.4    0        +8.4 FF    \-      \-     25 items passed, stopped in DRC, no verdict
 store-4        top      61e93e2    routed       +40.5    0        +6.2       \-      0      52,103 cells, 62.3%, routed top equal to RTL
+clean-a        tile     e57c615    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS), clean checkout
+clean-a        top      e57c615    sign-off     +46.0    0        +5.0 FF    \-      0      SIGNOFF PASS, model-sequence failed
 trace3-1       top      b129f90    routed       -124.0   -24995   +8.4       \-      0      55,325 cells, read data to read address
 trace3-2       top      bc41cb2    routed       +12.2    0        +5.5       \-      0      55,486 cells, utilization 62.58% failed
 trace3-4       top      25a1d46    routed       +19.3    0        +9.4       \-      0      51,825 cells, 62.3%, RTL equivalence undecided
