@@ -65,13 +65,12 @@
       "+test=short,origin,lengths",
       "+test=long",
       "+test=stall",
-      "+test=reset_core",
+      "+test=reset_core,held +timeout_cycles=900000",
       "+test=reset_ahb,commit",
       "+test=wrap",
       "+test=review,seam",
       "+test=bank",
-      "+test=sequence",
-      "+test=held +timeout_cycles=800000"
+      "+test=sequence"
     ]
   },
   "spec": "doc/plan.rst",
