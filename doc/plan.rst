@@ -1655,7 +1655,8 @@ them are named in the following table, and their records give the details.
    * - Cells after routing
      - tile 31,476; top's own 47,222 standard cells and 34 macros; block
        424,934 standard cells (run release-2); top's own 52,103 with the
-       170-diagonal store (run store-4)
+       170-diagonal store (run store-4) and 53,266 with three trace units,
+       block 430,978 (run trace3-5)
    * - Steering leaf registers in a tile
      - 229 in the RTL (section 7.4)
    * - SLVT share of cells
@@ -1668,5 +1669,5 @@ them are named in the following table, and their records give the details.
        after routing (run release-2); 62% and 2:1 give 622.24 x 313.47 um
        (outline figures)
    * - Scan chain lengths, tile and top
-     - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,977, 1,977, 1,977
-       (clk) and 951 (hclk) (run store-3)
+     - tile 1,930, 1,931, 1,931 and 1,931 flops; top 1,752, 1,752, 1,752
+       (clk) and 951 (hclk) (run trace3-5)
