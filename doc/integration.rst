@@ -45,9 +45,9 @@ For the integrator the differences are the ones in the following list.
 - The top's own cells and their power change with the new layout. The
   power, drop and hand-off figures of sections 3 and 6 are still those of
   release 1.0 (run release-3), because the hand-off views of this design
-  have not been built. The whole sign-off of the top of run store-3 gave a
-  static drop of 0.98% on VDD and 1.06% on VSS.
-- The scan chains of the top's ``clk`` domain are longer (section 5).
+  have not been built. The whole sign-off of the top of run release-4 gave
+  a static drop of 1.35% on VDD and 1.23% on VSS.
+- The scan chains of the top's ``clk`` domain have other lengths (section 5).
 
 ========================================================================
 2  Pins
@@ -271,9 +271,9 @@ as in the following table.
 
 Chains are stitched by location within each level, so the order of flops in
 a chain follows the layout. Each tile chain holds 1,930 or 1,931 flops, the
-top's ``clk`` chains 1,977 each and its ``hclk`` chain 951, as the
-floorplan check of the placed layouts counts them, so a full load of every
-chain takes 1,977 shift cycles of 10 ns. The reset synchronizer flops are
+top's ``clk`` chains 1,752 each and its ``hclk`` chain 951, as the
+floorplan check of the placed layouts counts them (run trace3-5), so a full
+load of every chain takes 1,931 shift cycles of 10 ns. The reset synchronizer flops are
 not on a chain.
 
 The scan outputs carry chain data only in shift and must be sampled only

@@ -98,3 +98,42 @@ therefore ended with that step failed, and the block is not signed off.
 
 Sign-off's DRC ran on the windows that its default draw gives, not on the
 whole die. The SRAM figures rest on typical-only models and are estimates.
+
+##################################################################
+Runs release-4 and release-5: release 1.1 candidates
+##################################################################
+
+Run release-4 cloned commit 169f2c1 into an empty folder outside the
+working checkout, with ``build/`` a new empty link, and ran ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"``. Both levels were laid out
+once, with DEF and netlist files equal to those of run trace3-5. The tile's
+whole sign-off gave SIGNOFF PASS (26 passed, setup +31.8 ps, hold +5.1 ps
+at FF, 20.15 mW), and ``signoff run --release`` on it SIGNOFF PASS (27
+passed). The top's sign-off failed its design item::
+
+    FAIL  design       13 of 14 items passed, 94 s
+            fail bench/runs: 13 runs (at most 12)
+
+The held run of the review's finding U1 had been added as a thirteenth
+bench run, and the locked limits allow twelve. Every other item of the top
+that ended had passed (slack, corners, electrical, equivalence, LVS,
+bench 17 of 17, coverage, gatesim, IR at 1.35% VDD and 1.23% VSS against
+2.0%); the run was stopped then, before DRC and mutants.
+
+Commit 671a54b runs the held run after the core reset run in one
+simulation, so that the bench keeps twelve runs, and run release-5 is
+``make signoff`` from a clean checkout of it with the same options. Its
+layouts equal those of release-4 (the layout record's hashes of every DEF,
+netlist and view). Its tile gave SIGNOFF PASS (26 passed) and SIGNOFF PASS
+with ``--release`` (27 passed). Its top's whole sign-off passed every item
+that had ended when this was written: size, structure, placement,
+crossings, design (14 of 14), equivalence, grid, parasitics, electrical,
+slack (42 of 42), corners, bench (16 of 16), coverage, RTL, exceptions,
+clocks, constrained, SDC, LVS, power, macros, routing, gatesim, IR and
+mutants, with DRC still running. The lock item is not applicable in a
+clone outside the working folder; ``signoff lock`` in the working checkout
+passed (0 of 2 locked files missing or changed).
+
+At hand-in the project checks of release-5's ``make signoff`` had not run,
+the top's ``--release`` run was still going, and no ``make handoff`` was
+made, so release 1.1 is not made.

@@ -13,67 +13,89 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/top_layout.png)
 
-*The routed top (run store-4, commit 61e93e2): twelve tiles in two rows, the west column
+*The routed top (run trace3-5, commit 169f2c1): twelve tiles in two rows, the west column
 with the four frame buffers, the eighteen traceback macros in the south
 strip. Drawn by `make routed-picture-djd_decoder`.*
 
 ## Status
 
-This checkout holds the deeper traceback of the 170-diagonal store (41-diagonal
-segments, a 40-diagonal convergence region) on top of release 1.0. Its RTL
-is that of commit 61e93e2, laid out as run store-4, whose whole top
-sign-off had passed every item that had ended (25) when this was written,
-with DRC and mutants still running, so it has no verdict. Figures marked
-store-3 come from the layout of commit d8870c0, whose project checks all
-passed and whose whole sign-off was stopped in DRC (below).
-The tile is unchanged since release 1.0 (identical netlist, and the flow
-found nothing to do), so its figures are those of run release-3. Each run
-has a record in [runs/](runs/runs.rst), and sign-off excerpts are in
-[runs/excerpts/](runs/excerpts/).
+This checkout is the release 1.1 candidate: three trace units on the
+170-diagonal store, 30-diagonal segments and a 44-diagonal convergence
+region (the specification, sections 8.2 and 9). Its RTL is that of commit
+169f2c1, laid out as run trace3-5. Run release-4 was `make signoff` from a
+clean checkout of commit 169f2c1, stopped when the top's sign-off failed
+its design item on a thirteenth bench run; run release-5 is the same from
+commit 671a54b, which keeps twelve runs. Both built the same layouts as
+trace3-5 (equal DEF and netlist files). The tile is unchanged since release
+1.0. Each run has a record in [runs/](runs/runs.rst), and sign-off
+excerpts are in [runs/excerpts/](runs/excerpts/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: setup +46.0 ps, hold +5.0 ps at FF (sign-off slack items) | release-3, store-4 |
-| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 80.9 ps, all 46 groups met (flat timing at SS; 31.6 ps in store-3) | store-4 |
-| throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (492 slots for 492 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload) | commit 90ea584 |
-| traceback against whole-read traceback | equal | sequence-derived reads: 1 of 10,000 differ (model, seeds 1 to 5; read 833 of seed 5), 0 of 16 (bench); 31 seam reads equal; random scores: 5,497 of 13,320 reads of 82 diagonals or more differ | store-a |
-| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,175 standard cells after routing (check-vt count) | store-3 |
-| tile utilization | 68% | 68.1% | release-3 |
-| top utilization | 62% | 62.3% (routed, with tile and SRAM footprints) | store-3, store-4 |
-| outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2), as release 1.0; tile 76.032 x 102.6 um (7,800.9 um2) | release-3 |
-| IR drop | 3% (1.0% tile, 2.0% top) | tile: 0.27% VDD, 0.23% VSS; top: 0.98% VDD, 1.07% VSS, with the SRAMs at the target's 74 mW (estimate) | release-3, store-4 |
-| SLVT share | at most 32% | tile 13.9%, top's own 19.5% (14.9% in store-3), block 14.0% in store-3 | store-3, store-4 |
-| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 5 synthesized, 6 routed | release-3, store-3 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (release-3); top: every item that had ended passed (25), DRC and mutants still running at hand-in, so no verdict | release-3, store-4 |
+| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: +23.9 / +9.0 ps in the flow's report, every sign-off slack item passed | release-4, trace3-5 |
+| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 28.1 ps, all 46 groups met (flat timing at SS, both modes at SS and FF pass) | trace3-5 |
+| throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (540 slots for 540 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload); the schedule search holds no run slot in 868 read sequences | commit 671a54b |
+| traceback against whole-read traceback | equal | sequence-derived reads: 0 of 10,000 differ (model, seeds 1 to 5; also 0 on seed 6), 0 of 16 (bench); 31 seam reads equal; random scores: 6,061 of 13,866 reads of 75 diagonals or more differ | trace3 |
+| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,978 standard cells after routing (check-vt count) | trace3-5 |
+| tile utilization | 68% | 68.1% | release-4 |
+| top utilization | 62% | 62.4% (routed, with tile and SRAM footprints) | trace3-5 |
+| outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2), as release 1.0; tile 76.032 x 102.6 um (7,800.9 um2) | trace3-5 |
+| IR drop | 3% (1.0% tile, 2.0% top) | top: 1.35% VDD, 1.23% VSS, with the SRAMs at the target's 74 mW (estimate); tile as release 1.0 | release-4 |
+| SLVT share | at most 32% | tile 13.9%, top's own 15.5%, block 14.1% | trace3-5 |
+| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 8 routed | trace3-5 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also with --release (release-4); top: see the release section | release-4, release-5 |
 
 ## What is closed and what is open
 
-Closed: the specification of the 170-diagonal store with its review (the
-review table, section 4); the reference model and its five-seed sequence
-check; the RTL; the testbench (12 runs, all passing, among them a trace run
-on one bank, every read length from 75 to 130 diagonals back to back and a
-run with the scan inputs toggling); the top laid out on the outline and
-pins of release 1.0 at 62.3% with 0 router violations; the project's
-floorplan, load, utilization, four-state, scan-shift, flat-timing and
-clock-report checks on that layout; the views written once and the
-layout-once check in `make signoff`.
+Closed: the specification of three trace units, 30-diagonal segments and
+a 44-diagonal region, with the derivation of L from the banks' read
+capacity and an exhaustive search of the read schedule (`make
+check-schedule`: a unit free 356 of 360 cycles after its request, a store
+span of 168 of 169 slots, no run slot held in 868 read sequences), and its
+review (the review table, section 5, seven findings, all answered); the
+reference model at S = 30, L = 44, whose five-seed sequence check passes (0
+of 10,000 reads differ, and 0 on seed 6); the RTL; the testbench (12 runs,
+all passing, among them the store reads of every trace predicted word by
+word with all three units tracing, every read length from 58 to 113
+diagonals back to back, captures in consecutive slots under a held output,
+and the table commit's clk edges, which kill top mutants 100 and 104); the
+top laid out on the outline and pins of release 1.0 at 62.4% with 0 router
+violations, the routed top EQUIVALENT to the RTL; the project's flow,
+floorplan, load, utilization and threshold, four-state, scan-shift, flat
+timing (both modes at SS and FF) and clock-report checks on that layout;
+the tile's sign-off with and without the release bars; `check-layout-once`
+in a real `make signoff` (run clean-a); signoff/pending holds no open item.
 
-Open: the design is not signed off. `check-model-sequence` fails on 1 of
-10,000 sequence-derived reads (listed in [signoff/pending](signoff/pending)):
-two trace units give at most L = 40, and every read agrees only from
-L = 44, which needs a third trace unit that was not built (the
-specification, section 9.4). The top's whole sign-off of store-4 had
-no verdict at hand-in (DRC and mutants still running; mutants passed in
-continuous integration on commit 61e93e2), and that of store-3 was stopped
-in DRC (137 of 397 windows run). The clock report was run on store-3, not
-store-4; flat timing passed on both. No `make signoff` from a clean checkout was run
-for these commits, and no release 1.1 was made, so `check-layout-once` has
-run only on copies of earlier layouts and in its self-test. The earliest cycles of the
-table commit's acknowledge and of LOADED are still not specified, so top
-mutant survivors 100 and 104 stay, and the unproven survivors of
-[runs/mutants.rst](runs/mutants.rst) have no new tests. Every figure
-through an SRAM rests on the kit's typical-only SRAM models and is an
-estimate.
+Not yet released: release 1.1 needs one `make signoff` from a clean
+checkout with SIGNOFF PASS at both levels and every project check passing,
+`signoff run --release` at both levels and `make handoff`. Run release-5
+(commit 671a54b) gave the tile SIGNOFF PASS, also with `--release`, and the
+top's whole sign-off had passed every item that had ended (26 of its
+items, among them slack, equivalence, LVS, IR, gatesim, bench and mutants),
+with DRC still running when this was written; the project checks of its
+`make signoff` had not yet run, and the top's `--release` run was still
+going. It is recorded in [runs/release.rst](runs/release.rst). Run
+release-4 (commit 169f2c1) failed the top's design item on a thirteenth
+bench run (twelve allowed), which commit 671a54b fixes.
+
+Open: no hand-off views of release 1.1 were built (`make handoff`), so the
+integration notes' power, drop and hand-off figures are partly those of
+release 1.0, as they say. The bench's one-bank case of the issue could not
+be built as stated: at S = 30 and L = 44 every segment trace starts on an
+odd diagonal, and no path found keeps one bank for a whole trace, so the
+bank run predicts every read's word instead. The unproven mutant survivors
+of [runs/mutants.rst](runs/mutants.rst) (tile 18/19, 102, 108; top 23,
+28/29, 94, 101/106) have reasons there but no test, since no difference at
+a port or register was found. Short reads that follow a long read closely
+can hold a drain slot's capture while they wait for a unit (45 of the 868
+searched sequences); no run slot is held. Every figure through an SRAM
+rests on the kit's typical-only SRAM models and is an estimate.
+
+## Release 1.1
+
+Release 1.1 is not made yet. Its candidate is commit 671a54b, run
+release-5 (above and [runs/release.rst](runs/release.rst)). Release 1.0
+stays as below.
 
 ## Release 1.0
 
@@ -112,7 +134,13 @@ region sizes (the failing sequence check, commit 567963d), the shift
 copies of the history write (the 24-load rule, commit e8eb240), words
 written from the capture registers (the utilization check, commit d8870c0)
 and the shift history lookup (the routed top's equivalence, commit
-61e93e2). The tile's netlist is unchanged by them. The outline figures that
+61e93e2). Five more built the three trace units: the units, segments and
+region (the failing sequence check, commit b129f90), reads issued in the
+decision cycle from a registered code (a setup miss of 124 ps, commit
+cbdf4c4), one next-cell block and the band best taken from the tile ports
+(a setup miss and the utilization check, commit 25a1d46), and defined unit
+indices (the equivalence check, commit 169f2c1). The tile's netlist is
+unchanged by them. The outline figures that
 freeze joins to the targets are derived from the routed layouts in
 [doc/outline.rst](doc/outline.rst).
 
@@ -122,15 +150,16 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, GNU make, Python 3
-and bc. `build/` may be a link to a folder outside the checkout.
+platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, GNU make, Python 3,
+bc and a C++ compiler (g++, for the schedule search). `build/` may be a link to a folder outside the checkout.
 
 The test command, which continuous integration runs, is:
 
     make ci
 
 It runs the lock, design, bench and mutants checks of sign-off on the top,
-coverage of both levels, the reference model's checks, the feed points
+coverage of both levels, the reference model's checks, the traceback's
+worst-case schedule search (`make check-schedule`), the feed points
 against their generator, both levels through detailed routing, their early
 sign-off, equivalence of their last netlists, and the project's own checks
 (floorplan and scan targets, the 24-load rule on the synthesized and routed
