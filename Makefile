@@ -190,16 +190,36 @@ check-selftest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function, then both levels through routing, their early sign-off,
-# equivalence and the project's checks.
-.PHONY: ci
+# Function beside layout: the sign-off runs of the RTL, the model's checks,
+# the schedule search and the feed points run in the background while both
+# levels go through routing, their early sign-off, equivalence and the
+# project's checks; the self-tests come once both halves have ended. The
+# background half's log is printed after it, and the target fails when
+# either half did. The background runs take CI_FUNCTION_CORES cores beside
+# the layout's NUM_CORES.
+CI_FUNCTION_CORES ?= 6
+
+.PHONY: ci ci-function ci-layout
 ci:
 	signoff lock
-	signoff run signoff/djd_decoder.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_decoder
-	signoff run signoff/djd_tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile
-	signoff run signoff/djd_decoder.toml --only coverage --out $(BUILD)/signoff/ci_cov_decoder
-	signoff run signoff/djd_tile.toml --only coverage --out $(BUILD)/signoff/ci_cov_tile
+	mkdir -p $(BUILD)/ci $(BUILD)/checks
+	@echo "ci: function half in the background, log in $(BUILD)/ci/function.log"
+	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci/function.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$pid; function=$$?; \
+	echo "ci: function half, its log:"; cat $(BUILD)/ci/function.log; \
+	echo "ci: function half exit $$function, layout half exit $$layout"; \
+	test $$function -eq 0 && test $$layout -eq 0
+	$(MAKE) check-selftest
+
+ci-function:
+	signoff run signoff/djd_decoder.toml --only lock,design,bench,mutants -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_decoder
+	signoff run signoff/djd_tile.toml --only lock,design -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/djd_decoder.toml --only coverage -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_cov_decoder
+	signoff run signoff/djd_tile.toml --only coverage -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_cov_tile
 	$(MAKE) check-model check-schedule check-bumps
+
+ci-layout:
 	$(MAKE) route-djd_tile views-djd_tile
 	$(MAKE) check-flow-djd_tile
 	$(MAKE) route-djd_decoder
@@ -209,8 +229,6 @@ ci:
 	$(MAKE) check-floorplan-djd_tile check-floorplan-djd_decoder
 	$(MAKE) check-fanout-djd_tile check-fanout-djd_decoder
 	$(MAKE) check-fanout-routed-djd_tile check-fanout-routed-djd_decoder
-	mkdir -p $(BUILD)/checks
-	$(MAKE) check-selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off
