@@ -3,14 +3,13 @@
 .. ============================================================================
 
 ###############################
-Project checks on run release-3
+Project checks on run release-6
 ###############################
 
-The project's own checks ran on the routed tile and top of run release-3, a
-clean checkout of commit 76fd456 laid out by ``make signoff NUM_CORES=8``,
-which ran each of them after the two whole sign-off runs. The same checks
-had given the same figures in run release-2 (commit 859c8d9 of an earlier
-history, see runs/runs.rst). The hand-off check is run by ``make
+The project's own checks ran on the routed tile and top of run release-6,
+a clean checkout of commit a8e76e9 (release 1.1) laid out by ``make
+signoff NUM_CORES=8``, which ran each of them after the two whole sign-off
+runs and ended with every step passed. The hand-off check is run by ``make
 handoff``, outside ``make signoff``. Each check is also run once on a bad
 input by ``make check-selftest`` and seen to fail there. The results are
 given in the following table.
@@ -23,58 +22,64 @@ given in the following table.
      - Result
      - Verdict
    * - reference model (``check-model``)
-     - ties, end cell in band, seam reads equal, 200 sequence-derived reads equal
+     - ties, end cell in band (16,641 reads), 31 seam reads equal, 200 sequence-derived reads equal; random scores: 6,061 of 13,866 reads of 75 diagonals or more differ from whole-read traceback
      - pass
    * - sequence-derived workload (``check-model-sequence``)
-     - 2 of 2,000 reads differ from whole-read traceback
-     - fail, listed in signoff/pending
+     - seeds 1 to 5, 2,000 reads each: 0 of 10,000 reads differ from whole-read traceback
+     - pass
+   * - read schedule (``check-schedule``)
+     - S = 30, L = 44: a unit free 356 cycles after its request (360 allowed); 868 read sequences, no run slot held, 45 hold a drain slot's capture
+     - pass
+   * - feed points against their generator (``check-bumps``)
+     - match
+     - pass
+   * - flow checks (``check-flow-*``)
+     - tile +19.3 / +5.7 ps, top +23.9 / +9.0 ps; no router violation and no unrouted net at either level
+     - pass
+   * - floorplan and scan targets (``check-floorplan-*``)
+     - tile 63.5% placed, top 61.6% placed; keep-outs, pin sides, stream order, tile rows, SRAM pairs, routing layers and chains at both levels
+     - pass
+   * - 24-load rule, synthesized netlists (``check-fanout-*``)
+     - tile worst 19, top worst 7
+     - pass
+   * - 24-load rule, routed netlists (``check-fanout-routed-*``)
+     - tile worst 20, top worst 8
+     - pass
    * - flat timing, func at SS (``check-flat-func-SS``)
-     - S1 36.5 ps, S4 35.4 ps, band ends to steering 30.9 ps; all 46 groups at or above their requirement
+     - S1 36.5 ps, S4 35.4 ps, band ends to steering 28.1 ps (25 required), register to register 24.0 ps; all 46 groups at or above their requirement
      - pass
    * - flat timing, func at FF (``check-flat-func-FF``)
      - worst hold between registers +5.7 ps
      - pass
    * - flat timing, shift at SS and FF (``check-flat-shift-SS``, ``-FF``)
-     - worst hold between registers +21.7 ps (SS) and +5.7 ps (FF); scan links into and out of every tile met
+     - worst hold between registers +21.7 ps (SS) and +5.7 ps (FF); 25 groups each
      - pass
-   * - clock report (``clock-report``)
-     - at SS: tile pins 271.3 to 284.0 ps, flops in the tiles 502.0 to 542.9 ps, SRAMs 517.8 to 528.0 ps; at FF 163.7 to 178.9, 298.1 to 333.0 and 308.4 to 321.0 ps (runs/clock_tree.txt)
-     - written
    * - scan shift, tile (``check-scan-djd_tile``)
-     - 4 chains of 1,930 and 1,931 flops
+     - 7,723 scan flops in 4 chains traced and shifted
      - pass
    * - scan shift, top (``check-scan-djd_decoder``)
-     - 52 chains, the tiles' included
+     - 6,207 own scan flops, 52 chains (the tiles' included) traced and shifted
      - pass
    * - four-state run (``check-fourstate``)
      - no control output unknown after reset
      - pass
    * - SLVT share and utilization (``check-vt``)
-     - tile 13.9%, top's own 11.0%, block 13.6%; tile 68.1% (68 wanted), top 62.1% (62 wanted)
-     - pass
-   * - 24-load rule, synthesized netlists (``check-fanout-*``)
-     - tile worst 19, top worst 6
-     - pass
-   * - 24-load rule, routed netlists (``check-fanout-routed-*``)
-     - tile worst 20, top worst 7
+     - tile 13.9%, top's own 15.5%, block 14.1%; tile 68.1% (68 wanted), top 62.4% (62 wanted)
      - pass
    * - equivalence of the routed tile (``equiv-routed-djd_tile``)
-     - equivalent to the RTL, scan enable held at 0
+     - EQUIVALENT to the RTL, scan enable held at 0
      - pass
    * - equivalence of the routed top (``equiv-routed-djd_decoder``)
-     - equivalent to the RTL, 34 macros compared at their pins
+     - EQUIVALENT to the RTL, 34 macros compared at their pins
      - pass
-   * - flow checks (``check-flow-*``)
-     - no router violation and no unrouted net at either level
-     - pass
-   * - floorplan and scan targets (``check-floorplan-*``)
-     - utilization, keep-outs, pin sides, stream order, tile rows, SRAM pairs, routing layers and chains at both levels
-     - pass
-   * - feed points against their generator (``check-bumps``)
-     - match
+   * - clock report (``clock-report``)
+     - at SS: tile pins 247.1 to 279.6 ps, flops in the tiles 477.8 to 537.1 ps, SRAMs 497.8 to 511.5 ps; at FF 154.0 to 177.6, 288.4 to 331.7 and 306.7 to 318.5 ps (runs/clock_tree.txt)
+     - written
+   * - layout written once (``check-layout-once``)
+     - 31 tile files and 26 top files unchanged from the record made once both levels were routed
      - pass
    * - hand-off views (``handoff``)
-     - eight SDC read back with no unconstrained endpoint and no unmatched command; views check pass
+     - eight SDC read back with no unconstrained endpoint in the functional mode and no unmatched command; VIEWS CHECK PASS (``make handoff HANDOFF_RUN=release-6``)
      - pass
 
 Flat timing reads both levels' routed netlists with the one extraction that

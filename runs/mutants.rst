@@ -467,6 +467,10 @@ top 105        the valid history of tile 5, cell 2     Proved: the edit of tile 
                                                        EQUIVALENT again on the current RTL (5 s).
 =============  ======================================  ============================================
 
+On the RTL of commit 169f2c1 (runs release-5 and release-6) the default
+draw numbers the edit of survivors 28 and 29 as survivor 31, at line 446
+of rtl/djd_sequencer.sv; the reason in the table above holds for it.
+
 The decision writer drives the codes of invalid cells onto the traceback
 macros' data pins, so an equivalence check that compares the macros at
 their pins still finds survivors 18, 19, 102 and 28 different (section 3.2).

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst           Release 1.0 run from a clean checkout
+.. release.rst           Release runs from a clean checkout
 .. ============================================================================
 
 ##################################
@@ -136,4 +136,81 @@ passed (0 of 2 locked files missing or changed).
 
 At hand-in the project checks of release-5's ``make signoff`` had not run,
 the top's ``--release`` run was still going, and no ``make handoff`` was
-made, so release 1.1 is not made.
+made, so release 1.1 was not made by that run; run release-6 below made
+it.
+
+##################################
+Run release-6: release 1.1
+##################################
+
+Commit a8e76e9 was cloned into an empty folder beside the working
+checkout, with ``build/`` a new empty link, and built and checked with
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"``. Commit a8e76e9
+holds the RTL, bench, constraints and layout settings of commit 671a54b
+(run release-5); the commits between them change records only. Both levels
+were laid out once: their DEF files are equal to those of runs release-5
+and trace3-5 (same hashes), and ``check-layout-once`` passed. Beside
+``make signoff``, ``signoff run --release`` ran on the same layouts at both
+levels, each with ``-j 4`` and its own ``--out``, and after it ``make
+handoff HANDOFF_RUN=release-6`` built the views. ``make signoff`` took 3
+hours, with the two ``--release`` runs beside it: 10 minutes for both
+layouts, 24 for the tile's whole sign-off, 91 for the top's (DRC ended
+last, after 5,470 s; mutants took 3,644 s beside it) and 54 for the
+project checks. Because the clone lay beside
+the working checkout, the lock item ran in every sign-off run and passed.
+
+1  Sign-off
+===========
+
+The verdicts and main figures of the four sign-off runs are given in the
+following table. Slacks are the worst over both modes, setup at SS and hold
+at FF. Power is at TT with the workload run's activity.
+
+======================  ==============  ==============  ==========  ============================
+run                     setup (ps)      hold (ps)       power (mW)  verdict
+======================  ==============  ==============  ==========  ============================
+tile, ``--record``      +31.8           +5.1            20.15       SIGNOFF PASS (27 passed)
+tile, ``--release``     +31.8           +5.1            20.15       SIGNOFF PASS (28 passed)
+top, ``--record``       +27.1           +8.7            423.7       SIGNOFF PASS (29 passed)
+top, ``--release``      +27.1           +8.7            423.7       SIGNOFF PASS (30 passed)
+======================  ==============  ==============  ==========  ============================
+
+The top's worst setup path is the port path from cpl_axis_tvalid to the
+complement feeder's last pointer, against its port budget; its worst hold
+at FF is inside the template feeder. The top's static drop was 1.350% on
+VDD (9.45 mV at u_tile_10) and 1.227% on VSS, against 2.0, with each tile
+at the 20.15 mW of its own run; the tile's was 0.266% and 0.228%, against
+1.0. DRC ran on 397 of the top's 1,984 windows and 36 of the tile's 88.
+The mutant checks passed; their survivors were tile 18, 96, 102 and 108
+and top 31 and 106. Top 31 is the edit that runs/mutants.rst lists as
+survivors 28 and 29 (tile 9's first leaf stuck at 0), numbered 31 in the
+default draw of the current RTL; the others are listed there under their
+own numbers. The report lines are in
+runs/excerpts/release6_djd_tile_signoff.txt, release6_djd_tile_release.txt,
+release6_djd_decoder_signoff.txt and release6_djd_decoder_release.txt, and
+the figures in runs/signoff.csv.
+
+2  Project checks
+=================
+
+``make signoff`` ran every project check after the two whole runs, and
+ended with ``signoff: every step passed``. The results are in
+runs/checks.rst.
+
+3  Hand-off
+===========
+
+``make handoff HANDOFF_RUN=release-6 NUM_CORES=4`` wrote every view into
+``build/handoff`` with its manifest (commit a8e76e9, run release-6), read
+each of the eight SDC files back into a fresh timer with no unconstrained
+endpoint in the functional mode and no unmatched command, and ended with
+``VIEWS CHECK PASS``. The readback and margin figures are in the
+integration notes, section 6.6; the least margin is 14.6 ps at
+``cpl_axis_tvalid`` at the slow corner (50.2 ps at ``cpl_axis_tdata[64]``
+in release 1.0).
+
+4  What was not run
+===================
+
+Sign-off's DRC ran on the windows that its default draw gives, not on the
+whole die. The SRAM figures rest on typical-only models and are estimates.

@@ -18,6 +18,8 @@ that follow dcf9d22, and run release-3 built and checked commit 76fd456 of
 this history from a clean checkout. Runs store-1 to store-4 built the
 170-diagonal traceback store in the working checkout (runs/store-a.rst),
 and runs trace3-1 to trace3-5 the three trace units (runs/trace3.rst).
+Runs release-4 to release-6 are ``make signoff`` from clean checkouts
+(runs/release.rst); release-6 is release 1.1.
 
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
 run            level    commit     stage        WNS      TNS      hold       ovfl    DRC    area and cells
@@ -61,4 +63,10 @@ trace3-1       top      b129f90    routed       -124.0   -24995   +8.4       \- 
 trace3-2       top      bc41cb2    routed       +12.2    0        +5.5       \-      0      55,486 cells, utilization 62.58% failed
 trace3-4       top      25a1d46    routed       +19.3    0        +9.4       \-      0      51,825 cells, 62.3%, RTL equivalence undecided
 trace3-5       top      169f2c1    routed       +23.9    0        +9.0       \-      0      53,300 cells, 62.4%, synthesized top equal to RTL
+release-4      tile     169f2c1    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
+release-4      top      169f2c1    sign-off     \-       \-       \-         \-      \-     design item failed (13 bench runs), stopped
+release-5      tile     671a54b    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
+release-5      top      671a54b    sign-off     \-       \-       \-         \-      \-     every ended item passed, no verdict (DRC)
+release-6      tile     a8e76e9    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
+release-6      top      a8e76e9    sign-off     +27.1    0        +8.7 FF    0       0      6,606 (SIGNOFF PASS, also --release)
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
