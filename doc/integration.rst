@@ -27,7 +27,8 @@ requests that meet on one address are given in the Horologium-DJD interface
 specification. The design and its floorplan are given in the Horologium-DJD
 specification.
 
-The design of these notes has a deeper traceback than release 1.0 (commit
+These notes describe release 1.1 (commit a8e76e9, run release-6), which
+has a deeper traceback than release 1.0 (commit
 76fd456): a store of 170 diagonals in place of 128, three trace units in
 place of two, 30-diagonal segments and a 44-diagonal convergence region.
 The outline, the pins, the supply and the tile are those of release 1.0.
@@ -43,10 +44,8 @@ For the integrator the differences are the ones in the following list.
   (section 9.4 of the specification). No slot that runs a diagonal is held
   while the output is ready.
 - The top's own cells and their power change with the new layout. The
-  power, drop and hand-off figures of sections 3 and 6 are still those of
-  release 1.0 (run release-3), because the hand-off views of this design
-  have not been built. The whole sign-off of the top of run release-4 gave
-  a static drop of 1.35% on VDD and 1.23% on VSS.
+  power, drop, clock and hand-off figures of sections 3, 4 and 6 are those
+  of run release-6; the tile's views are unchanged in content.
 - The scan chains of the top's ``clk`` domain have other lengths (section 5).
 
 ========================================================================
@@ -161,11 +160,12 @@ tiles. The chip's grid must deliver the supply to the feed points, and its
 drop adds to the block's.
 
 The macros are counted at 3 mW for each 256x64 macro and 5 mW for each
-256x128 macro, 74 mW in all, as the IR-drop target states. They are not
-measured, because the SRAM model is typical-only. The tiles' power is taken
+256x128 macro, 74 mW in all, as the IR-drop target states, on top of the
+power that their models give at the workload's activity (see below). They
+are not measured, because the SRAM model is typical-only. The tiles' power is taken
 from the tiles' own sign-off runs.
 
-The block's power and the drops measured by sign-off in run release-3 are
+The block's power and the drops measured by sign-off in run release-6 are
 given in the following table. Power is at sign-off's typical corner, with
 the switching activity of the testbench's sustained workload run (reads
 back to back at one diagonal in 4 cycles). The current is the power over
@@ -180,27 +180,37 @@ models at that activity and is an estimate.
      - Power (mW)
      - Current (mA)
    * - One tile
-     - 20.4
-     - 29.2
+     - 20.15
+     - 28.8
    * - Twelve tiles
-     - 245.1
-     - 350.1
+     - 241.8
+     - 345.4
    * - The top's own cells
-     - 21.6
-     - 30.8
-   * - SRAM macros (estimate)
-     - 83.6
-     - 119.4
-   * - Block
-     - 424.3
-     - 606.1
+     - 24.4
+     - 34.9
+   * - SRAM macros, from their models (estimate)
+     - 83.5
+     - 119.3
+   * - Block, the sum of the rows above
+     - 349.7
+     - 499.6
+   * - Block as sign-off's power check gives it
+     - 423.7
+     - 605.3
 
-The same current flows in VDD and in VSS. The drop analysis counts the
-SRAMs at the target's 74 mW, not at the 83.6 mW above. The measured static
-drop is 0.27% (VDD) and 0.23% (VSS) in a tile and 1.37% and 1.24% in the
-top, at most 1.64% together against the 3% that the block's limits take.
-The block's limits use the whole 3%, so the chip's own grid up to the bumps
-is not part of this budget, and the margin left inside the block is 1.36
+Sign-off's total is 74.0 mW above the sum of its parts: it adds the
+limits' 74 mW for the SRAMs (3 mW for each 256x64 and 5 mW for each
+256x128 macro) to the SRAMs' power from their models, so it counts the
+SRAMs twice. That figure is read from the run's own report (the power of
+each instance, the tiles' runs and the total), and the larger one is the
+safe one to plan with. The same current flows in VDD and in VSS. The drop
+analysis takes the same power for each instance as that total, so it
+counts the 22 SRAMs at 157.5 mW together (their models' power and the
+limits' 74 mW), more than either figure alone. The measured static drop
+is 0.27% (VDD) and 0.23% (VSS) in a tile and 1.35% and 1.23% in the top,
+at most 1.62% together against the 3% that the block's limits take. The
+block's limits use the whole 3%, so the chip's own grid up to the bumps is
+not part of this budget, and the margin left inside the block is 1.38
 points.
 
 ========================================================================
@@ -231,13 +241,13 @@ The clock and reset requirements are given in the following table.
      - Both 0 in functional mode and both 1 in shift mode.
 
 The clock arrives at the registers through the block's own trees. At the
-slow corner the clock report of run release-3 gives an arrival of 502.0 to
-542.9 ps at the tiles' flops, 517.8 to 528.0 ps at the SRAMs and 510.4 to
-534.6 ps at the registers behind the ``clk`` input ports, against 271.3 to
-284.0 ps at the tiles' clock pins. At the fast corner it gives 298.1 to
-333.0 ps at the tiles' flops, 308.4 to 321.0 ps at the SRAMs and 303.2 to
-325.0 ps at the input port registers. The ``hclk`` registers see 119.0 to
-128.9 ps at the slow corner and 69.3 to 75.6 ps at the fast one. The full
+slow corner the clock report of run release-6 gives an arrival of 477.8 to
+537.1 ps at the tiles' flops, 497.8 to 511.5 ps at the SRAMs and 489.8 to
+528.9 ps at the registers behind the ``clk`` input ports, against 247.1 to
+279.6 ps at the tiles' clock pins. At the fast corner it gives 288.4 to
+331.7 ps at the tiles' flops, 306.7 to 318.5 ps at the SRAMs and 293.5 to
+323.8 ps at the input port registers. The ``hclk`` registers see 134.5 to
+137.4 ps at the slow corner and 77.2 to 80.3 ps at the fast one. The full
 table is kept in the run records. The port budgets already hold these
 arrivals, so the chip needs no allowance for them beyond the constraints of
 the views.
@@ -374,8 +384,8 @@ other message, or where an endpoint is unconstrained.
 
 Note that OpenSTA passes no rising clock edge through the kit's clock gate
 while its test enable is held at 1. In the shift mode it leaves the
-registers behind the clock gates unclocked: 2,337 endpoints of the top and
-13,951 of the tile (run release-3). The readback therefore checks the shift-mode endpoints
+registers behind the clock gates unclocked: 3,524 endpoints of the top and
+13,951 of the tile (run release-6). The readback therefore checks the shift-mode endpoints
 with ``scan_en`` free, and the shift-mode delays are computed with
 ``scan_en`` free while the reference register is chosen. A timer that
 passes the edge needs no such step.
@@ -440,7 +450,8 @@ port that does not exist.
 ------------
 
 The figures of the following table come from ``make handoff
-HANDOFF_RUN=release-3`` on the layouts of run release-3 (commit 76fd456).
+HANDOFF_RUN=release-6`` on the layouts of run release-6 (commit a8e76e9),
+which ended with ``VIEWS CHECK PASS``.
 The readback gives the worst slack of the hand-off constraints on the
 netlist and SPEF, and the margin is the least one of the port budget rule.
 
@@ -453,12 +464,12 @@ netlist and SPEF, and the margin is the least one of the port budget rule.
      - fast
      - Unit
    * - Top, func mode, worst setup and hold
-     - 30.7, 26.1
-     - 199.7, 9.2
+     - 24.0, 29.1
+     - 192.5, 9.0
      - ps
    * - Top, shift mode, worst setup and hold (gated registers unclocked)
-     - 227.3, 26.1
-     - 428.3, 9.2
+     - 155.7, 29.1
+     - 412.0, 9.0
      - ps
    * - Tile, func mode, worst setup and hold
      - 31.1, 20.4
@@ -468,29 +479,29 @@ netlist and SPEF, and the margin is the least one of the port budget rule.
      - 9,349.1, 107.1
      - 9,519.8, 51.9
      - ps
-   * - Least margin, inputs at ``clk``
-     - 50.2 (``cpl_axis_tdata[64]``)
-     - 217.9 (``cpl_axis_tvalid``)
+   * - Least margin, inputs at ``clk`` (``cpl_axis_tvalid``)
+     - 14.6
+     - 189.0
      - ps
    * - Least margin, inputs at ``hclk`` (``ahb_haddr[4]``)
-     - 185.0
-     - 576.5
+     - 173.5
+     - 571.6
      - ps
    * - Least margin, outputs at ``clk`` (``base_axis_tvalid``)
-     - 114.0
-     - 206.1
+     - 134.5
+     - 221.9
      - ps
-   * - Least margin, outputs at ``hclk`` (``ahb_hrdata[8]``)
-     - 746.6
-     - 865.0
+   * - Least margin, outputs at ``hclk`` (``ahb_hrdata[27]``)
+     - 663.8
+     - 825.0
      - ps
 
-In shift mode 2,337 endpoints of the top and 13,951 of the tile are left
+In shift mode 3,524 endpoints of the top and 13,951 of the tile are left
 unclocked by the timer with ``scan_en`` held (section 6.3). On a trial
 build of commit dcf9d22 the models agreed with timing on the netlist to
 within about 20 ps at the ports at the slow corner, the model being the
 more optimistic at the ``clk`` inputs and the register bus outputs. That
-comparison was not repeated on runs release-2 and release-3.
+comparison was not repeated on runs release-2, release-3 and release-6.
 
 The run records list what each run checked, and the README states whether
 the block is signed off.
@@ -524,7 +535,8 @@ The block has the following known limits, each with its figure.
        20 ps at the ports (section 6.6), and hold no arc from the scan
        controls.
    * - Sign-off of the design
-     - Both levels give SIGNOFF PASS, but the block is not signed off while
-       the sequence-derived seam figure above stays open; the README gives
-       the state.
+     - Release 1.1 (run release-6) gives SIGNOFF PASS at both levels, with
+       and without the release bars, and every project check passes; the
+       README gives the state. Sign-off's DRC runs on the windows of its
+       default draw, not on the whole die.
 
