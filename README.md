@@ -19,31 +19,33 @@ strip. Drawn by `make routed-picture-djd_decoder`.*
 
 ## Status
 
-This checkout is the release 1.1 candidate: three trace units on the
-170-diagonal store, 30-diagonal segments and a 44-diagonal convergence
-region (the specification, sections 8.2 and 9). Its RTL is that of commit
-169f2c1, laid out as run trace3-5. Run release-4 was `make signoff` from a
-clean checkout of commit 169f2c1, stopped when the top's sign-off failed
-its design item on a thirteenth bench run; run release-5 is the same from
-commit 671a54b, which keeps twelve runs. Both built the same layouts as
-trace3-5 (equal DEF and netlist files). The tile is unchanged since release
-1.0. Each run has a record in [runs/](runs/runs.rst), and sign-off
-excerpts are in [runs/excerpts/](runs/excerpts/).
+This checkout holds release 1.1 (commit a8e76e9, run release-6): three
+trace units on the 170-diagonal store, 30-diagonal segments and a
+44-diagonal convergence region (the specification, sections 8.2 and 9).
+Its RTL is that of commit 169f2c1, laid out as run trace3-5; runs release-4
+to release-6 built the same layouts (equal DEF and netlist files). One
+`make signoff` from a clean checkout of commit a8e76e9 gave SIGNOFF PASS at
+both levels and passed every project check, `signoff run --release` gave
+SIGNOFF PASS at both levels, and `make handoff` passed. The block is signed
+off. The tile is unchanged since release 1.0. The commits after a8e76e9
+change records and the continuous integration target only. Each run has a
+record in [runs/](runs/runs.rst), and sign-off excerpts are in
+[runs/excerpts/](runs/excerpts/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF (sign-off); top: +23.9 / +9.0 ps in the flow's report, every sign-off slack item passed | release-4, trace3-5 |
+| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +27.1 ps, hold +8.7 ps at FF (sign-off) | release-6 |
 | setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 28.1 ps, all 46 groups met (flat timing at SS, both modes at SS and FF pass) | trace3-5 |
 | throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (540 slots for 540 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload); the schedule search holds no run slot in 868 read sequences | commit 671a54b |
 | traceback against whole-read traceback | equal | sequence-derived reads: 0 of 10,000 differ (model, seeds 1 to 5; also 0 on seed 6), 0 of 16 (bench); 31 seam reads equal; random scores: 6,061 of 13,866 reads of 75 diagonals or more differ | trace3 |
 | size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,978 standard cells after routing (check-vt count) | trace3-5 |
-| tile utilization | 68% | 68.1% | release-4 |
-| top utilization | 62% | 62.4% (routed, with tile and SRAM footprints) | trace3-5 |
+| tile utilization | 68% | 68.1% | release-6 |
+| top utilization | 62% | 62.4% (routed, with tile and SRAM footprints) | release-6 |
 | outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2), as release 1.0; tile 76.032 x 102.6 um (7,800.9 um2) | trace3-5 |
-| IR drop | 3% (1.0% tile, 2.0% top) | top: 1.35% VDD, 1.23% VSS, with the SRAMs at the target's 74 mW (estimate); tile as release 1.0 | release-4 |
-| SLVT share | at most 32% | tile 13.9%, top's own 15.5%, block 14.1% | trace3-5 |
-| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 8 routed | trace3-5 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, also with --release (release-4); top: see the release section | release-4, release-5 |
+| IR drop | 3% (1.0% tile, 2.0% top) | top: 1.35% VDD, 1.23% VSS; tile: 0.27% VDD, 0.23% VSS; SRAM power is an estimate (doc/integration.rst, section 3) | release-6 |
+| SLVT share | at most 32% | tile 13.9%, top's own 15.5%, block 14.1% | release-6 |
+| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 8 routed | release-6 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 passed), with --release 28; top: SIGNOFF PASS (29 passed), with --release 30 | release-6 |
 
 ## What is closed and what is open
 
@@ -63,24 +65,21 @@ top laid out on the outline and pins of release 1.0 at 62.4% with 0 router
 violations, the routed top EQUIVALENT to the RTL; the project's flow,
 floorplan, load, utilization and threshold, four-state, scan-shift, flat
 timing (both modes at SS and FF) and clock-report checks on that layout;
-the tile's sign-off with and without the release bars; `check-layout-once`
-in a real `make signoff` (run clean-a); signoff/pending holds no open item.
+`check-layout-once` in a real `make signoff`; signoff/pending holds no
+open item; and release 1.1 itself: run release-6 was `make signoff` from a
+clean checkout of commit a8e76e9, with SIGNOFF PASS at both levels and
+every project check passed (`signoff: every step passed`, check-model-sequence
+and check-layout-once included), `signoff run --release` at both levels with
+SIGNOFF PASS, and `make handoff HANDOFF_RUN=release-6` with VIEWS CHECK
+PASS ([runs/release.rst](runs/release.rst), [runs/checks.rst](runs/checks.rst)).
 
-Not yet released: release 1.1 needs one `make signoff` from a clean
-checkout with SIGNOFF PASS at both levels and every project check passing,
-`signoff run --release` at both levels and `make handoff`. Run release-5
-(commit 671a54b) gave the tile SIGNOFF PASS, also with `--release`, and the
-top's whole sign-off had passed every item that had ended (26 of its
-items, among them slack, equivalence, LVS, IR, gatesim, bench and mutants),
-with DRC still running when this was written; the project checks of its
-`make signoff` had not yet run, and the top's `--release` run was still
-going. It is recorded in [runs/release.rst](runs/release.rst). Run
-release-4 (commit 169f2c1) failed the top's design item on a thirteenth
-bench run (twelve allowed), which commit 671a54b fixes.
+Earlier candidates: run release-4 (commit 169f2c1) failed the top's
+design item on a thirteenth bench run (twelve allowed), which commit
+671a54b fixes; run release-5 (commit 671a54b) gave the tile SIGNOFF PASS
+and had passed every top item that ended when its session ended, DRC still
+running.
 
-Open: no hand-off views of release 1.1 were built (`make handoff`), so the
-integration notes' power, drop and hand-off figures are partly those of
-release 1.0, as they say. The bench's one-bank case of the issue could not
+Open: the bench's one-bank case of the issue could not
 be built as stated: at S = 30 and L = 44 every segment trace starts on an
 odd diagonal, and no path found keeps one bank for a whole trace, so the
 bank run predicts every read's word instead. The unproven mutant survivors
@@ -89,13 +88,25 @@ of [runs/mutants.rst](runs/mutants.rst) (tile 18/19, 102, 108; top 23,
 a port or register was found. Short reads that follow a long read closely
 can hold a drain slot's capture while they wait for a unit (45 of the 868
 searched sequences); no run slot is held. Every figure through an SRAM
-rests on the kit's typical-only SRAM models and is an estimate.
+rests on the kit's typical-only SRAM models and is an estimate. Sign-off's
+power total (423.7 mW) counts the SRAMs twice, at their models' power and
+at the limits' 74 mW, and the drop analysis takes the same figures; the
+integration notes, section 3, give the parts. Sign-off's DRC ran on 397 of
+the top's 1,984 windows and 36 of the tile's 88 (its default draw), not on
+the whole die.
 
 ## Release 1.1
 
-Release 1.1 is not made yet. Its candidate is commit 671a54b, run
-release-5 (above and [runs/release.rst](runs/release.rst)). Release 1.0
-stays as below.
+Release 1.1 is commit a8e76e9, with three trace units, the 170-diagonal
+store and the 44-diagonal region. One `make signoff NUM_CORES=8
+SIGNOFF_ARGS="-j 6 --record"` from a clean checkout of that commit (run
+release-6) gave SIGNOFF PASS at both levels (tile 27 items passed, top 29)
+and passed every project check; `signoff run --release` on the same
+layouts gave SIGNOFF PASS for the tile (28) and for the top (30); and `make
+handoff HANDOFF_RUN=release-6` ended with VIEWS CHECK PASS. The run and
+its report lines are recorded in [runs/release.rst](runs/release.rst),
+and what changed for the integrator in
+[doc/integration.rst](doc/integration.rst), section 1.
 
 ## Release 1.0
 
@@ -157,21 +168,21 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the lock, design, bench and mutants checks of sign-off on the top,
-coverage of both levels, the reference model's checks, the traceback's
-worst-case schedule search (`make check-schedule`), the feed points
-against their generator, both levels through detailed routing, their early
-sign-off, equivalence of their last netlists, and the project's own checks
-(floorplan and scan targets, the 24-load rule on the synthesized and routed
-netlists, flow slack, router violations and unrouted nets against the
-pending list, and each check's failure on a bad input). A run from a fresh
-clone with an empty HOME passed on commit 61e93e2 in 39 minutes, beside the
-top's whole sign-off and flat timing of run store-4. Earlier runs passed on
-commit ff29d64 in 47 minutes, beside the
-project checks of run release-3, and on commit 76fd456 in 61 minutes, beside
-that run's whole sign-off runs and the mutant proofs. Runs of the same
-target without other work beside them took 28 to 32 minutes (on commits of
-the earlier history named in runs/runs.rst).
+It runs two halves side by side: the lock, design, bench and mutants
+checks of sign-off on the top, coverage of both levels, the reference
+model's checks, the traceback's worst-case schedule search (`make
+check-schedule`) and the feed points against their generator in the
+background (log in `build/ci/function.log`, printed after it), and both
+levels through detailed routing, their early sign-off, equivalence of
+their last netlists, and the project's own checks (floorplan and scan
+targets, the 24-load rule on the synthesized and routed netlists, flow
+slack, router violations and unrouted nets against the pending list); then
+each check's failure on a bad input. It fails when either half or the
+self-tests fail. A run from a fresh clone of commit 50cd8d2's tree with an
+empty HOME passed in 1,378 s (23 minutes), beside `make handoff` of run
+release-6 for its first minutes. The serial target it replaced took 2,275
+s in the last run recorded before it, and 28 to 61 minutes in earlier
+runs.
 
 `make signoff-djd_tile` and `make signoff-djd_decoder` run a whole
 sign-off. Flat timing of the routed levels is `make check-flat` (both modes
