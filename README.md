@@ -28,7 +28,7 @@ to release-6 built the same layouts (equal DEF and netlist files). One
 both levels and passed every project check, `signoff run --release` gave
 SIGNOFF PASS at both levels, and `make handoff` passed. The block is signed
 off. The tile is unchanged since release 1.0. The commits after a8e76e9
-change records and the continuous integration target only. Each run has a
+change records, documents and the continuous integration target only. Each run has a
 record in [runs/](runs/runs.rst), and sign-off excerpts are in
 [runs/excerpts/](runs/excerpts/).
 
