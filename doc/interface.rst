@@ -254,16 +254,21 @@ A beat is transferred on a rising edge of ``clk`` at which ``tvalid`` and
 ``tready`` are both high. The source follows the AXI4-Stream rules, so it
 holds ``tvalid``, ``tdata`` and ``tlast`` until the beat is taken. The
 decoder's ``tready`` depends only on the state of its buffer and on reset,
-never on ``tvalid`` in the same cycle. It can fall at any time, before the
-512-frame buffer could overflow and before the queue that holds the ends of
-up to four reads not yet decoded could overflow.
+never on ``tvalid`` in the same cycle. It is registered and counts a beat in
+every cycle in which it is high, whether a beat is taken or not. With a beat
+offered in every cycle, ``tready`` stays high until 512 frames of the strand
+wait in the buffer for injection, except for a cycle after an accepted beat
+has waited for its frame buffer macro (section 8), so one channel can run up
+to 512 frames ahead of the other. The decoder also keeps the ends of up to
+four reads not yet decoded. Once the last beats of three such reads have
+been taken, ``tready`` is high in at most every second cycle, and after the
+fourth it stays low until the oldest of them has been decoded.
 
-The two channels are independent, and one may run ahead of the other by up to
-its buffer. A source must not hold back one channel's beats until the other
-channel takes a beat, because the decoder may need the first channel's
-frames before it takes more of the second. A read starts when both strands
-have delivered enough frames to preload the band and the table is loaded
-(Horologium-DJD specification, section 6.3).
+The two channels are independent. A source must not hold back one channel's
+beats until the other channel takes a beat, because the decoder may need the
+first channel's frames before it takes more of the second. A read starts
+when both strands have delivered enough frames to preload the band and the
+table is loaded (Horologium-DJD specification, section 6.3).
 
 When the array holds, because the base output is stalled or frames are
 missing, each buffer fills and its ``tready`` falls. No beat that was
@@ -307,8 +312,8 @@ burst is served transfer by transfer.
 Byte, halfword and word transfers are served on their byte lanes, selected by
 ``ahb_haddr[1:0]`` for a byte and ``ahb_haddr[1]`` for a halfword. A larger
 ``ahb_hsize`` is treated as a word. ``ahb_hrdata`` is valid in the data phase
-of a read. A read of a register in the transfer right after a write to it
-returns the written value.
+of a read. A read of a TABLE word in the transfer right after a write to it
+returns the written value, unless the write was refused (section 6.5).
 
 All transfers complete with zero wait states and OKAY, except the two cases
 of the commit lock (section 6.5). A refused write gets the two-cycle ERROR
@@ -316,7 +321,8 @@ response, ``ahb_hreadyout`` low with ``ahb_hresp`` high, then
 ``ahb_hreadyout`` high with ``ahb_hresp`` high. A CTRL write that covers
 byte 0 while BUSY is 1 first takes one wait state, ``ahb_hreadyout`` low with
 OKAY, because its data arrive too late in the address phase to choose the
-response. ``ahb_hreadyout`` is high during ``hresetn``.
+response. ``ahb_hreadyout`` is high with OKAY from the first ``hclk`` edge
+at which ``hresetn`` is low until ``hresetn`` rises.
 
 ========================================================================
 6  Registers
@@ -567,7 +573,8 @@ outcome, are given in the following table.
    * - Frame buffer macro
      - Feeder read and the write of an accepted beat
      - The read goes first. The beat is held and written in a later cycle,
-       and ``tready`` is not affected beyond its space rule.
+       and ``tready`` is low in the cycle after a wait in which it was high
+       (section 3).
    * - Transition table master
      - AHB write and the core's copy
      - Cannot meet. TABLE writes are refused with ERROR while a commit
@@ -579,9 +586,9 @@ outcome, are given in the following table.
    * - CTRL.COMMIT
      - A second request while BUSY is 1
      - One wait state, then ERROR, and the first commit goes on.
-   * - Any register
-     - Write followed by a read of the same register
-     - The read returns the written value.
+   * - TABLE word
+     - Write followed by a read of the same word
+     - The read returns the written value, unless the write was refused.
    * - Any register
      - Access during a core reset
      - Served normally, with CORE_RESET reading 1.
