@@ -424,9 +424,12 @@ The fields of STATUS are given in the following table.
      - Read 0
 
 LOADED, CORE_RESET and the commit acknowledge follow the core domain through
-two-stage synchronizers on ``hclk``, and ``hresetn`` does not change them. A
-change of one of them is seen by a transfer whose address phase ends at the
-third rising edge of ``hclk`` after the change, or at the fourth when the
+two-stage synchronizers on ``hclk``, and ``hresetn`` does not change them.
+CORE_RESET follows the core reset synchronizer's output, which is set when
+``rst_n`` falls and cleared at the second rising edge of ``clk`` after
+``rst_n`` rises (in test mode it follows ``rst_n`` itself). A change of any
+of the three is seen by a transfer whose address phase ends at the third
+rising edge of ``hclk`` after the change, or at the fourth when the
 first stage samples the flag as it changes. A transfer whose address phase
 ends earlier sees the old value.
 
@@ -466,9 +469,11 @@ of the core. A TABLE write in that time gets an ERROR response and changes
 nothing. Once the acknowledge is seen the copy is complete, and TABLE writes
 are taken again, although BUSY reads 1 until the acknowledge falls.
 
-A CTRL write that covers byte 0 while BUSY is 1 takes one wait state. With
-bit 0 set it then gets an ERROR response and changes nothing, and with bit 0
-clear it completes with OKAY and no effect. A CTRL write that does not cover
+A CTRL write that covers byte 0 while BUSY is 1 takes one wait state. BUSY
+is taken as a read in the write's address phase would see it, and the
+outcome stands even if BUSY falls during the wait state. With bit 0 set it
+then gets an ERROR response and changes nothing, and with bit 0 clear it
+completes with OKAY and no effect. A CTRL write that does not cover
 byte 0 completes with OKAY and no wait state. Reads are served normally. This
 lock settles case 4 of the second review in the Horologium-DJD design review,
 section 2.
@@ -504,11 +509,11 @@ together with the acknowledge exactly 30 edges later.
 A read in progress holds the copy until the read ends, so the first edges of
 both ranges still hold but the last do not. Each change is seen on the
 register bus as section 6.3 gives, so LOADED reads 0 for the length of the
-copy, give or take one ``hclk`` cycle. The request falls at the first
-``hclk`` edge at which a transfer sees the acknowledge. The acknowledge falls
-at the third ``clk`` edge after the request falls, or at the fourth when the
-synchronizer samples the request as it changes, and BUSY then reads 0 as
-section 6.3 gives.
+copy, give or take one ``hclk`` cycle. The request falls at the ``hclk`` edge
+at which a transfer would first see the acknowledge (section 6.3), whether or
+not a transfer is on the bus. The acknowledge falls at the third ``clk``
+edge after the request falls, or at the fourth when the synchronizer samples
+the request as it changes, and BUSY then reads 0 as section 6.3 gives.
 
 ========================================================================
 7  Resets
