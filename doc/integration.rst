@@ -523,10 +523,10 @@ The block has the following known limits, each with its figure.
        44 diagonals later. Where the traces of neighbouring segments have not
        merged, a base can be duplicated or lost at the segment edge. On the
        reference model's sequence-derived workload every read of seeds 1 to
-       6 (12,000 reads) equals whole-read traceback, and on random scores
-       6,061 of 13,866 reads of 75 diagonals or more differ, since random
-       scores need not merge within any depth (the specification, section
-       9.5).
+       6 (12,000 reads) equals whole-read traceback. On random scores 6,061
+       of 13,866 reads differ, since random scores need not merge within any
+       depth. The Horologium-DJD specification, section 9.5, gives both
+       workloads.
    * - SRAM timing and power
      - The kit's SRAM models are typical-only. Every timing figure through an
        SRAM, the SRAMs' hold buffers and their 74 mW are estimates.

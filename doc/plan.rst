@@ -1047,14 +1047,16 @@ then be duplicated or lost, as with independent windows, and the read's base
 count counts the bases sent.
 
 On emissions derived from a base sequence the paths from every cell merge
-within a few tens of diagonals on almost every read, because the true state of each frame is favoured by
-a margin that the noise does not cancel. The reference model checks this on
-a workload of sequence-derived reads. A random base sequence of G bases is
-drawn, and each strand gives each base position one or two frames with equal
-probability. The emission bytes stand for log-likelihoods: the byte of the
-frame's true state is uniform noise in -12 to +12, and every other byte lies
-a margin of 24 below it, with noise of its own in the same range. Transition
-scores are 0 for a joint shift, -8 for a joint stay and -4 for a
+within a few tens of diagonals on almost every read, because the true state
+of each frame is favoured by a margin that the noise does not cancel. The
+reference model checks this on a workload of sequence-derived reads. A
+length G, uniform in 34 to 700, and a random sequence b(0) to b(G) are
+drawn, and every frame of base position g = 1 to G has the true state
+4 b(g-1) + b(g). Each strand gives each base position one or two frames with
+equal probability. The emission bytes stand for log-likelihoods: the byte of
+the frame's true state is uniform noise in -12 to +12, and every other byte
+lies a margin of 24 below it, with noise of its own in the same range.
+Transition scores are 0 for a joint shift, -8 for a joint stay and -4 for a
 single-strand stay. Reads with D from 100 to 2,000 are kept. On this
 workload segmented and whole-read traceback must agree on every read of
 seeds 1 to 5, 2,000 reads each. With S = 30 and L = 44 every read of seeds
@@ -1072,8 +1074,13 @@ decisions are then independent of every other's, so two traces from
 different start cells move like two independent walks over the band's 576
 states and merge only where they happen to meet. The chance that they have
 not met falls with the depth but never reaches zero, so a fixed convergence
-region leaves a small share of random reads that differ from whole-read
-traceback. The reference model reports that share, and the README gives it.
+region leaves a share of random reads that differ from whole-read traceback.
+The reference model measures that share on one read for every pair of strand
+lengths from 1 to 129 frames (16,641 reads), in order of template length and
+then complement length, from seed 1. Each read has its own emission bytes
+and transition table, every byte drawn uniformly from -128 to 127. Of the
+13,866 reads of 75 diagonals or more (D >= 74), which have at least one
+segment traced on its own, 6,061 differ from whole-read traceback.
 
 9.6  Output format
 ------------------

@@ -37,7 +37,7 @@ record in [runs/](runs/runs.rst), and sign-off excerpts are in
 | core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +27.1 ps, hold +8.7 ps at FF (sign-off) | release-6 |
 | setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 28.1 ps, all 46 groups met (flat timing at SS, both modes at SS and FF pass) | trace3-5 |
 | throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (540 slots for 540 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload); the schedule search holds no run slot in 868 read sequences | commit 671a54b |
-| traceback against whole-read traceback | equal | sequence-derived reads: 0 of 10,000 differ (model, seeds 1 to 5; also 0 on seed 6), 0 of 16 (bench); 31 seam reads equal; random scores: 6,061 of 13,866 reads of 75 diagonals or more differ | trace3 |
+| traceback against whole-read traceback | equal | sequence-derived reads: 0 of 10,000 differ (model, seeds 1 to 5; also 0 on seed 6), 0 of 16 (bench); 31 seam reads equal; random scores: 6,061 of 13,866 reads differ (Horologium-DJD specification, section 9.5) | trace3 |
 | size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,978 standard cells after routing (check-vt count) | trace3-5 |
 | tile utilization | 68% | 68.1% | release-6 |
 | top utilization | 62% | 62.4% (routed, with tile and SRAM footprints) | release-6 |
