@@ -298,8 +298,9 @@ The sequencer runs each read through the states in the following table.
 
 When no slot is held, a read whose final diagonal is D takes 9 preload
 slots, D + 1 run slots and 4 drain slots, four cycles each. The feeders
-refill their injection queues after each read, so an idle slot can fall
-between reads.
+refill their injection queues after each read. With the next read's frames
+buffered and no hold of section 9.3, exactly one idle slot falls between two
+reads.
 
 After every core reset the sequencer advances one empty slot, with no
 preload, run or injection, before it starts a read.
