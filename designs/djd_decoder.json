@@ -66,7 +66,7 @@
       "+test=long",
       "+test=stall",
       "+test=reset_core,held +timeout_cycles=900000",
-      "+test=reset_ahb,commit",
+      "+test=reset_ahb,commit,commit_core_reset,commit_ahb_reset",
       "+test=wrap",
       "+test=review,seam",
       "+test=bank",

@@ -261,6 +261,7 @@ module djd_tb;
   // --------------------------------------------------------------------------
 
   expected_read expect_queue[$];
+  expected_read alternates[int][$];
   int           reads_checked    = 0;
   int           beats_received   = 0;
   base_t        received_bases[$];
@@ -283,6 +284,17 @@ module djd_tb;
     return text;
   endfunction
 
+  // A read that may use one of several tables is checked against the one
+  // whose result it matches
+  function automatic bit read_matches(expected_read expected, logic [31:0] score_beat);
+    if (expected.end_valid && score_beat[15:0] !== expected.score) return 1'b0;
+    if (score_beat[31:16] !== expected.count) return 1'b0;
+    if (received_bases.size() < int'(expected.count)) return 1'b0;
+    for (int q = 0; q < int'(expected.count); q++)
+      if (received_bases[q] !== expected.bases[q]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_read(logic [31:0] score_beat);
     expected_read expected;
     int count;
@@ -295,6 +307,12 @@ module djd_tb;
     end
     expected = expect_queue.pop_front();
     reads_checked++;
+    if (alternates.exists(expected.id)) begin
+      foreach (alternates[expected.id][k])
+        if (!read_matches(expected, score_beat) && read_matches(alternates[expected.id][k], score_beat))
+          expected = alternates[expected.id][k];
+      alternates.delete(expected.id);
+    end
     if (expected.end_valid && score_beat[15:0] !== expected.score)
       report_error($sformatf("read %0d (%0d x %0d frames): score %h, model %h", expected.id,
                              expected.template_length, expected.complement_length,
@@ -603,6 +621,7 @@ module djd_tb;
     source_queue[0].delete();
     source_queue[1].delete();
     expect_queue.delete();
+    alternates.delete();
   endtask
 
   task automatic wait_cycles(int count);
@@ -782,8 +801,9 @@ module djd_tb;
 
   // Write in the first cycle after the release, with a read of ID pipelined
   // behind it. A CTRL write may take its one wait state, which holds the read's
-  // address phase.
-  task automatic ahb_first_access(logic [11:0] address, logic [31:0] data, logic read_back = 1'b1);
+  // address phase, unless no_wait is set.
+  task automatic ahb_first_access(logic [11:0] address, logic [31:0] data, logic read_back = 1'b1,
+                                  logic no_wait = 1'b0);
     int waits;
     ahb_hsel   = 1'b1;
     ahb_htrans = 2'b10;
@@ -801,7 +821,7 @@ module djd_tb;
       @(posedge hclk);
       if (!ahb_hreadyout) waits++;
     end while (!ahb_hreadyout && waits < 4);
-    if (ahb_hresp || waits > (address == ADDR_CTRL ? 1 : 0))
+    if (ahb_hresp || waits > ((address == ADDR_CTRL && !no_wait) ? 1 : 0))
       report_error($sformatf("first write after reset: %0d waits, resp %b", waits, ahb_hresp));
     #50ps;
     ahb_hsel   = 1'b0;
@@ -836,6 +856,7 @@ module djd_tb;
     @(posedge hclk);
     ahb_last_edge = $realtime;
     ahb_expect(ADDR_ID, ID_VALUE);
+    wait_commit(0);
     ahb_expect(ADDR_STATUS, 32'h0, 32'h7);
     load_table(words);
   endtask
@@ -1396,9 +1417,10 @@ module djd_tb;
   // phase, for an idle array
   localparam int COPY_START_FIRST = 6;
   localparam int COPY_START_LAST  = 9;
-  localparam int COPY_EDGES       = 30;
+  localparam int COPY_EDGES       = 32;
   localparam int ACK_FALL_FIRST   = 3;
   localparam int ACK_FALL_LAST    = 4;
+  localparam int BUSY_TAIL        = 2;
   localparam int COMMIT_TRIALS    = 12;
 
   realtime commit_clk_edges[$];
@@ -1530,10 +1552,10 @@ module djd_tb;
                              trial, fall_first, fall_last, rise_first, rise_last, COPY_EDGES));
 
     // The request falls at the edge of the first read that sees LOADED,
-    // because both flags cross at the same edges here. BUSY falls when the
-    // acknowledge that follows it has crossed back.
-    edges_between(edges[rise_at], window_start(edges, free_at), window_end(edges, free_at),
-                  ack_first, ack_last);
+    // because both flags cross at the same edges here. BUSY falls two reads
+    // after the first one that sees the acknowledge low.
+    edges_between(edges[rise_at], window_start(edges, free_at - BUSY_TAIL),
+                  window_end(edges, free_at - BUSY_TAIL), ack_first, ack_last);
     if (ack_last < ACK_FALL_FIRST || ack_first > ACK_FALL_LAST)
       report_error($sformatf("commit trial %0d: the acknowledge fell at clk edge %0d to %0d after the request, %0d to %0d specified",
                              trial, ack_first, ack_last, ACK_FALL_FIRST, ACK_FALL_LAST));
@@ -1548,6 +1570,7 @@ module djd_tb;
     int      taken_at;
     int      refused_at;
     int      ack_first, ack_last;
+    int      fall_low, fall_high;
     int      e;
 
     commit_clk_edges.delete();
@@ -1592,7 +1615,7 @@ module djd_tb;
     end
     @(posedge hclk);
     if (!ahb_hreadyout || ahb_hresp)
-      report_error($sformatf("commit trial %0d: TABLE write after the acknowledge refused", trial));
+      report_error($sformatf("commit trial %0d: TABLE write after the first one taken refused", trial));
     ahb_last_edge = $realtime;
     commit_recording = 1'b0;
     if (taken_at < 0 || refused_at != taken_at - 2) begin
@@ -1601,14 +1624,58 @@ module djd_tb;
       return;
     end
 
-    // the acknowledge rose with table_loaded
-    edges_between(edges[1], window_start(edges, refused_at + 1), window_end(edges, taken_at),
-                  ack_first, ack_last);
-    if (ack_last < COPY_START_FIRST + COPY_EDGES || ack_first > COPY_START_LAST + COPY_EDGES)
-      report_error($sformatf("commit trial %0d: the acknowledge rose at clk edge %0d to %0d, %0d to %0d specified",
-                             trial, ack_first, ack_last, COPY_START_FIRST + COPY_EDGES,
-                             COPY_START_LAST + COPY_EDGES));
+    // The lock holds until BUSY reads 0, so the write taken is the first
+    // that reads BUSY 0, and the acknowledge fell where a transfer two or
+    // three hclk cycles earlier first sees it.
+    edges_between(edges[1], window_start(edges, taken_at - BUSY_TAIL - 1),
+                  window_end(edges, taken_at - BUSY_TAIL), ack_first, ack_last);
+    ack_fall_range(edges, fall_low, fall_high);
+    if (ack_last < fall_low || ack_first > fall_high)
+      report_error($sformatf("commit trial %0d: TABLE writes taken from the acknowledge's fall at clk edge %0d to %0d, %0d to %0d for a copy ending on %0d to %0d",
+                             trial, ack_first, ack_last, fall_low, fall_high,
+                             COPY_START_FIRST + COPY_EDGES, COPY_START_LAST + COPY_EDGES));
   endtask
+
+  // Time of clk edge n after the reference, the first at or after it being 1
+  function automatic realtime clk_edge_time(realtime reference, int n);
+    int number;
+    number = 0;
+    foreach (commit_clk_edges[e]) begin
+      if (commit_clk_edges[e] < reference) continue;
+      number++;
+      if (number == n) return commit_clk_edges[e];
+    end
+    return 1.0e12;
+  endfunction
+
+  function automatic int clk_edge_number(realtime reference, realtime at);
+    int number;
+    number = 0;
+    foreach (commit_clk_edges[e])
+      if (commit_clk_edges[e] >= reference && commit_clk_edges[e] <= at) number++;
+    return number;
+  endfunction
+
+  // Edges after the CTRL data phase on which the acknowledge can fall: the
+  // request falls at the hclk edge that first sees the rise at the copy's
+  // end, and the acknowledge at the third or fourth clk edge after that.
+  function automatic void ack_fall_range(realtime edges[$], output int low, output int high);
+    realtime rise_time;
+    int      number;
+    low  = 1000;
+    high = -1;
+    for (int rise = COPY_START_FIRST + COPY_EDGES; rise <= COPY_START_LAST + COPY_EDGES; rise++) begin
+      rise_time = clk_edge_time(edges[1], rise);
+      for (int a = 3; a < edges.size(); a++) begin
+        if (rise_time < edges[a - 3] || rise_time > edges[a - 2]) continue;
+        for (int fall = ACK_FALL_FIRST; fall <= ACK_FALL_LAST; fall++) begin
+          number = clk_edge_number(edges[1], clk_edge_time(edges[a], fall));
+          if (number < low) low = number;
+          if (number > high) high = number;
+        end
+      end
+    end
+  endfunction
 
   // Commits of an idle array at spread alignments of the clocks and the
   // loop phase
@@ -1625,6 +1692,332 @@ module djd_tb;
       commit_lock_trial(trial);
       wait_commit();
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets around the end of a copy
+  // --------------------------------------------------------------------------
+
+  // Table A is in the tiles when the commit of table B starts, and C is the
+  // all-zero table that an AHB reset leaves in the master.
+  localparam int PROBE_A            = 0;
+  localparam int PROBE_B            = 1;
+  localparam int PROBE_C            = 2;
+  localparam int PROBE_WAIT         = 3000;
+  localparam int POLL_LIMIT         = 160;
+  localparam int AHB_RESET_FIRST    = 6;
+  localparam int AHB_RESET_LAST     = 20;
+  localparam int SETTLE_READS       = 12;
+
+  table_t      probe_tables[3];
+  frame_t      probe_template[$];
+  frame_t      probe_complement[$];
+  logic [31:0] poll_status[$];
+  realtime     poll_times[$];
+  int unsigned poll_cycles[$];
+  int unsigned poll_data_cycle;
+  bit          poll_started = 1'b0;
+  bit          reset_pending = 1'b0;
+
+  function automatic bit results_differ(expected_read first, expected_read second);
+    if (first.count != second.count || first.bases.size() != second.bases.size()) return 1'b1;
+    foreach (first.bases[q]) if (first.bases[q] != second.bases[q]) return 1'b1;
+    return first.end_valid && second.end_valid && first.score != second.score;
+  endfunction
+
+  // A read whose result differs with each of the three tables
+  task automatic choose_probe();
+    expected_read results[3];
+    bit distinct;
+    typical_table(probe_tables[PROBE_A]);
+    random_table(-128, 127, probe_tables[PROBE_B]);
+    for (int w = 0; w < 28; w++) probe_tables[PROBE_C][w] = '0;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      random_read(36, 36, probe_template, probe_complement);
+      foreach (results[t]) begin
+        results[t] = new();
+        reference_model::decode(probe_template, probe_complement, probe_tables[t], results[t]);
+      end
+      distinct = results_differ(results[0], results[1]) && results_differ(results[0], results[2])
+                 && results_differ(results[1], results[2]);
+      if (distinct) return;
+    end
+    report_error("no read found whose result tells tables A, B and C apart");
+  endtask
+
+  // The read is checked against the table used, or against the other one
+  // where either is allowed.
+  task automatic send_probe_read(int used, int other = -1);
+    expected_read alternate;
+    int id;
+    tile_table = probe_tables[used];
+    id = next_read_id;
+    send_read(probe_template, probe_complement);
+    if (other >= 0) begin
+      alternate = new();
+      alternate.id = id;
+      alternate.template_length = probe_template.size();
+      alternate.complement_length = probe_complement.size();
+      reference_model::decode(probe_template, probe_complement, probe_tables[other], alternate);
+      alternates[id].push_back(alternate);
+    end
+  endtask
+
+  // A read that never comes out is reported, and the core is reset so that
+  // the next case starts from a known state.
+  task automatic finish_probe(string what);
+    int waited;
+    waited = 0;
+    stall_expected = 1'b1;
+    while (expect_queue.size() != 0 && waited < PROBE_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    stall_expected = 1'b0;
+    if (expect_queue.size() != 0) begin
+      report_error($sformatf("%s: no read decoded in %0d cycles", what, PROBE_WAIT));
+      core_reset_pulse(16);
+      tile_table = probe_tables[PROBE_A];
+    end
+  endtask
+
+  // STATUS read in every hclk cycle, behind a CTRL write that sets COMMIT
+  // when commit is set. Polling stops once tail reads in a row have read
+  // BUSY 0 and CORE_RESET 0 with no reset pending.
+  task automatic poll_status_every_cycle(bit commit, int tail);
+    int a;
+    int quiet;
+    int unsigned address_cycle;
+    realtime address_time;
+    poll_status.delete();
+    poll_times.delete();
+    poll_cycles.delete();
+    if ($realtime != ahb_last_edge) @(posedge hclk);
+    #50ps;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hsize  = SIZE_WORD;
+    ahb_haddr  = commit ? ADDR_CTRL : ADDR_STATUS;
+    ahb_hwrite = commit;
+    if (commit) begin
+      @(posedge hclk);
+      #50ps;
+      ahb_haddr  = ADDR_STATUS;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = 32'h1;
+    end
+
+    a = 0;
+    quiet = 0;
+    while (quiet < tail && a < POLL_LIMIT) begin
+      @(posedge hclk);
+      a++;
+      if (a == 1) begin
+        poll_data_cycle = cycle;
+        poll_started = 1'b1;
+      end
+      if (!ahb_hreadyout || ahb_hresp)
+        report_error($sformatf("STATUS poll: wait state or ERROR at hclk edge %0d", a));
+      if (a >= 2) begin
+        poll_status.push_back(ahb_hrdata);
+        poll_times.push_back(address_time);
+        poll_cycles.push_back(address_cycle);
+        if (!ahb_hrdata[STATUS_BUSY] && !ahb_hrdata[STATUS_CORE_RESET] && !reset_pending) quiet++;
+        else quiet = 0;
+      end
+      address_time = $realtime;
+      address_cycle = cycle;
+      #50ps;
+      ahb_hwdata = 32'h0;
+    end
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+    ahb_last_edge = $realtime;
+    poll_started = 1'b0;
+  endtask
+
+  // First read of the poll with BUSY 0, and whether BUSY read 1 after it
+  function automatic int first_free(string what);
+    int free;
+    free = -1;
+    foreach (poll_status[r]) begin
+      if (free < 0 && !poll_status[r][STATUS_BUSY]) free = r;
+      else if (free >= 0 && poll_status[r][STATUS_BUSY]) begin
+        report_error($sformatf("%s: BUSY read 0 in read %0d and 1 again in read %0d (STATUS %h)",
+                               what, free, r, poll_status[r]));
+        break;
+      end
+    end
+    if (free < 0)
+      report_error($sformatf("%s: BUSY still 1 after %0d reads", what, poll_status.size()));
+    return free;
+  endfunction
+
+  // A core reset at each clk edge from the copy's end to the fall of BUSY,
+  // counted from the hclk edge that ends the CTRL write's data phase
+  task automatic test_commit_core_reset();
+    int free;
+    int last_offset;
+    int with_busy;
+    int after_commit;
+    bit seen_with_busy;
+    string what;
+    choose_probe();
+    bring_up(probe_tables[PROBE_A]);
+
+    // where BUSY falls without a reset
+    write_table(probe_tables[PROBE_B]);
+    reset_pending = 1'b0;
+    poll_status_every_cycle(1'b1, 4);
+    free = first_free("commit without a reset");
+    if (free < 0) return;
+    last_offset = int'(poll_cycles[free] - poll_data_cycle) + 2;
+    tile_table = probe_tables[PROBE_B];
+
+    with_busy = 0;
+    after_commit = 0;
+    for (int offset = COPY_START_FIRST + COPY_EDGES - 2; offset <= last_offset; offset++) begin
+      what = $sformatf("core reset at clk edge %0d of the commit", offset);
+      load_table(probe_tables[PROBE_A]);
+      write_table(probe_tables[PROBE_B]);
+      reset_pending = 1'b1;
+      fork
+        poll_status_every_cycle(1'b1, 4);
+        begin
+          wait (poll_started);
+          while (int'(cycle - poll_data_cycle) < offset) @(posedge clk);
+          core_reset_assert();
+          while (reset_age < 16) @(posedge clk);
+          core_reset_release();
+          reset_pending = 1'b0;
+        end
+      join
+
+      free = first_free(what);
+      if (free < 0) begin
+        core_reset_pulse(16);
+        continue;
+      end
+      seen_with_busy = 1'b0;
+      for (int r = 0; r < free; r++)
+        if (poll_status[r][STATUS_CORE_RESET]) seen_with_busy = 1'b1;
+      if (poll_status[free][STATUS_CORE_RESET])
+        report_error($sformatf("%s: BUSY read 0 with CORE_RESET 1 (STATUS %h)", what,
+                               poll_status[free]));
+
+      if (seen_with_busy) begin
+        // the commit completes after the reset
+        with_busy++;
+        if (!poll_status[free][STATUS_LOADED])
+          report_error($sformatf("%s: CORE_RESET seen with BUSY 1, then BUSY fell with STATUS %h, LOADED 1 expected",
+                                 what, poll_status[free]));
+        send_probe_read(PROBE_B);
+        finish_probe(what);
+      end else begin
+        // a reset after the commit: commit again
+        after_commit++;
+        if (!poll_status[free][STATUS_LOADED])
+          report_error($sformatf("%s: BUSY fell with STATUS %h before the reset, LOADED 1 expected",
+                                 what, poll_status[free]));
+        if (poll_status[$][STATUS_LOADED])
+          report_error($sformatf("%s: STATUS %h after a reset that followed the commit, LOADED 0 expected",
+                                 what, poll_status[$]));
+        send_probe_read(PROBE_B);
+        ahb_write(ADDR_CTRL, 32'h1);
+        wait_commit();
+        finish_probe(what);
+      end
+    end
+    $display("core resets at clk edges %0d to %0d of a commit: %0d seen with BUSY 1, %0d after BUSY fell",
+             COPY_START_FIRST + COPY_EDGES - 2, last_offset, with_busy, after_commit);
+  endtask
+
+  // A one-cycle hresetn at each hclk edge around the copy's end. In the
+  // first pass STATUS is read from the first cycle after the reset, and in
+  // the second the all-zero master is committed in that cycle.
+  task automatic test_commit_ahb_reset();
+    logic [31:0] status;
+    realtime     written;
+    realtime     earliest;
+    int          free;
+    int          loaded_count;
+    int          unloaded_count;
+    string       what;
+    choose_probe();
+    bring_up(probe_tables[PROBE_A]);
+    loaded_count = 0;
+    unloaded_count = 0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = AHB_RESET_FIRST; offset <= AHB_RESET_LAST; offset++) begin
+        what = $sformatf("hresetn at hclk edge %0d of the commit", offset);
+        if (pass == 1) what = {what, ", then a commit of the cleared table"};
+        load_table(probe_tables[PROBE_A]);
+        write_table(probe_tables[PROBE_B]);
+        ahb_write(ADDR_CTRL, 32'h1);
+        repeat (offset - 1) @(posedge hclk);
+        ahb_last_edge = $realtime;
+        ahb_reset_pulse(1);
+        ahb_last_edge = $realtime;
+
+        if (pass == 0) begin
+          poll_status_every_cycle(1'b0, SETTLE_READS);
+          free = first_free(what);
+          if (free < 0) begin
+            wait_commit(-1);
+            continue;
+          end
+          wait_commit(-1);
+          read_status(status);
+          if (status[STATUS_LOADED] !== poll_status[free][STATUS_LOADED])
+            report_error($sformatf("%s: LOADED read %b when BUSY fell and %b later", what,
+                                   poll_status[free][STATUS_LOADED], status[STATUS_LOADED]));
+          if (poll_status[free][STATUS_LOADED]) begin
+            // either whole table
+            loaded_count++;
+            send_probe_read(PROBE_A, PROBE_B);
+            finish_probe(what);
+          end else begin
+            // nothing decodes until the next commit
+            unloaded_count++;
+            send_probe_read(PROBE_B);
+            stall_expected = 1'b1;
+            wait_cycles(PROBE_WAIT);
+            stall_expected = 1'b0;
+            if (expect_queue.size() == 0)
+              report_error($sformatf("%s: a read decoded with LOADED 0 before the next commit", what));
+            write_table(probe_tables[PROBE_B]);
+            ahb_write(ADDR_CTRL, 32'h1);
+            wait_commit();
+            finish_probe(what);
+          end
+        end else begin
+          written = $realtime;
+          ahb_first_access(ADDR_CTRL, 32'h1, 1'b0, 1'b1);
+          poll_status_every_cycle(1'b0, 4);
+          free = first_free(what);
+          if (free < 0) begin
+            wait_commit(-1);
+            continue;
+          end
+          earliest = written + 4000ps + (COPY_START_FIRST + COPY_EDGES) * period_ns * 1ns;
+          if (!poll_status[0][STATUS_BUSY])
+            report_error($sformatf("%s: STATUS %h in the first read after the commit, BUSY 1 expected",
+                                   what, poll_status[0]));
+          if (poll_times[free] < earliest)
+            report_error($sformatf("%s: BUSY read 0 %0.1f ns after the CTRL write, too soon for a copy",
+                                   what, (poll_times[free] - written) / 1ns));
+          if (!poll_status[free][STATUS_LOADED])
+            report_error($sformatf("%s: STATUS %h when BUSY fell, LOADED 1 expected", what,
+                                   poll_status[free]));
+          send_probe_read(PROBE_C);
+          finish_probe(what);
+        end
+      end
+    end
+    $display("one-cycle AHB resets at hclk edges %0d to %0d of a commit: LOADED 1 after %0d, 0 after %0d",
+             AHB_RESET_FIRST, AHB_RESET_LAST, loaded_count, unloaded_count);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2603,9 +2996,9 @@ module djd_tb;
   // Each test runs in a process of its own. The simulator compiles a process
   // with every task that it calls in one function, and one process for all
   // tests took over 20 minutes to compile.
-  string test_names[16] = '{"workload", "random", "short", "long", "stall", "reset_core", "reset_ahb",
+  string test_names[18] = '{"workload", "random", "short", "long", "stall", "reset_core", "reset_ahb",
                             "commit", "wrap", "review", "origin", "seam", "sequence", "lengths",
-                            "bank", "held"};
+                            "bank", "held", "commit_core_reset", "commit_ahb_reset"};
   int    test_request   = -1;
 
   initial forever begin wait (test_request == 0); test_workload(); test_request = -1; end
@@ -2624,6 +3017,8 @@ module djd_tb;
   initial forever begin wait (test_request == 13); test_lengths(); test_request = -1; end
   initial forever begin wait (test_request == 14); test_bank(); test_request = -1; end
   initial forever begin wait (test_request == 15); test_held(); test_request = -1; end
+  initial forever begin wait (test_request == 16); test_commit_core_reset(); test_request = -1; end
+  initial forever begin wait (test_request == 17); test_commit_ahb_reset(); test_request = -1; end
 
   task automatic run_test(string name);
     int found[$];
