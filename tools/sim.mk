@@ -1,9 +1,11 @@
 # ============================================================================
-# sim.mk                Four-state simulation of the top RTL
+# sim.mk                Four-state and table commit simulations
 # ============================================================================
 #
 #   make fourstate-sim                      the design's RTL
 #   make fourstate-sim FOURSTATE_RTL=DIR    the same files taken from DIR
+#   make commit-crossing-sim                the slave and commit unit alone
+#   make commit-crossing-sim CROSSING_RTL=DIR
 
 POPPY          ?= poppy
 FOURSTATE_RTL  ?= rtl
@@ -24,3 +26,22 @@ fourstate-sim:
 	    > $(FOURSTATE_OUT)/sim.log 2>&1 || status=$$?; \
 	  grep -v '^ *$$' $(FOURSTATE_OUT)/sim.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q '^FOURSTATE PASS' $(FOURSTATE_OUT)/sim.log
+
+# ----------------------------------------------------------------------------
+# Table commit across a slow request crossing
+# ----------------------------------------------------------------------------
+
+CROSSING_RTL ?= rtl
+CROSSING_OUT ?= $(BUILD)/checks/commit_crossing
+CROSSING_SRC  = $(addprefix $(CROSSING_RTL)/,djd_pkg.sv djd_sync.sv djd_ahb_slave.sv djd_table_commit.sv)
+
+.PHONY: commit-crossing-sim
+commit-crossing-sim:
+	@mkdir -p $(CROSSING_OUT)
+	@status=0; \
+	  $(POPPY) sim --top commit_crossing_tb --timescale 1ns/1ps --threads 4 --seed 1 \
+	    $(CROSSING_SRC) tests/commit_crossing_tb.sv \
+	    > $(CROSSING_OUT)/sim.log 2>&1 || status=$$?; \
+	  grep -v '^ *$$' $(CROSSING_OUT)/sim.log | grep -v '^FAIL:' | tail -n 4; \
+	  grep '^FAIL:' $(CROSSING_OUT)/sim.log | head -n 8; \
+	  test $$status -eq 0 && grep -q '^COMMIT CROSSING PASS' $(CROSSING_OUT)/sim.log
