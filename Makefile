@@ -317,7 +317,9 @@ layout-once-selftest:
 # ----------------------------------------------------------------------------
 
 # Scan shift on the routed netlists, the top with the tile's netlist in each
-# tile. The four-state run takes the top's RTL with its inputs idle.
+# tile. The four-state run takes the top's RTL with its inputs idle. The
+# commit crossing run takes the register slave and the commit unit alone,
+# with the request delayed on its way to the core.
 
 include tools/sim.mk
 include tools/mutant_equiv.mk
@@ -329,6 +331,9 @@ check-scan-djd_tile check-scan-djd_decoder: check-scan-%:
 
 .PHONY: check-fourstate
 check-fourstate: fourstate-sim
+
+.PHONY: check-commit-crossing
+check-commit-crossing: commit-crossing-sim
 
 .PHONY: check-vt
 VT_INPUTS = --top $(TOP_FINAL)/6_final.def --lef $(KIT_LEFS) $(RAM_LEFS) $(TILE_VIEW)/djd_tile.lef
