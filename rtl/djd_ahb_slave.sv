@@ -104,29 +104,22 @@ module djd_ahb_slave
   logic [4:0] data_index;
   logic [3:0] data_lanes;
   logic       commit_set;
-  logic       pending;
   logic       locked;
   logic       reject;
   logic       check_start;
   logic       check_wait;
   logic       check_refuse;
   logic       error_first;
-  logic       commit_req_next;
-  logic       busy_next;
 
   // A commit written in the current data phase locks the transfer whose
-  // address phase runs beside it. Table writes are refused while a commit
-  // waits for its acknowledge. A CTRL write while busy takes one wait state,
-  // because its data arrive too late in the address phase to choose the
-  // response, and is refused only when it asks for another commit.
-  assign commit_set      = data_write & data_ctrl & data_lanes[0] & ahb_hwdata[0];
-  assign pending         = commit_req & ~ack_seen | commit_set;
-  assign locked          = commit_req | ack_seen | commit_set;
-  assign reject          = access & ahb_hwrite & table_hit & pending;
-  assign check_start     = access & ahb_hwrite & ctrl_hit & lanes[0] & locked;
-  assign check_refuse    = check_wait & ahb_hwdata[0];
-  assign commit_req_next = commit_set | commit_req & ~ack_seen;
-  assign busy_next       = commit_req_next | ack_seen;
+  // address phase runs beside it. Table writes are refused while a commit is
+  // outstanding. A CTRL write in that time takes one wait state, because its
+  // data arrive too late in the address phase to choose the response, and is
+  // refused only when it asks for another commit.
+  assign commit_set   = data_write & data_ctrl & data_lanes[0] & ahb_hwdata[0];
+  assign reject       = access & ahb_hwrite & table_hit & locked;
+  assign check_start  = access & ahb_hwrite & ctrl_hit & lanes[0] & locked;
+  assign check_refuse = check_wait & ahb_hwdata[0];
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -164,14 +157,108 @@ module djd_ahb_slave
   end
 
   // --------------------------------------------------------------------------
-  // Commit request
+  // Commit handshake
   // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    SETTLE,
+    IDLE,
+    REQUEST,
+    RELEASE,
+    CLOSE
+  } handshake_t;
+
+  // The core may still finish or abandon a copy of a request that an AHB
+  // reset dropped, and its acknowledge then takes two synchronizers to settle.
+  // Ten cycles cover that with margin while clk is no slower than hclk, so a
+  // new request is raised only once no stale acknowledge can be seen.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd10;
+
+  // A core reset clears the acknowledge one or two clk edges after the reset
+  // status falls, and that status can reach this domain one edge after the
+  // acknowledge. The close waits for it.
+  localparam logic [1:0] CLOSE_CYCLES = 2'd2;
+
+  handshake_t handshake;
+  handshake_t handshake_next;
+  logic [3:0] settle_count;
+  logic [1:0] close_count;
+  logic       deferred;
+  logic       deferred_next;
+  logic       restart;
+  logic       restart_next;
+  logic       busy_next;
+
+  always_comb begin
+    handshake_next = handshake;
+    deferred_next  = 1'b0;
+    restart_next   = 1'b0;
+    case (handshake)
+      SETTLE: begin
+        deferred_next = deferred | commit_set;
+        if (settle_count == '0 && !ack_seen) begin
+          handshake_next = deferred_next ? REQUEST : IDLE;
+          deferred_next  = 1'b0;
+        end
+      end
+      IDLE: begin
+        if (commit_set) begin
+          handshake_next = REQUEST;
+        end
+      end
+      REQUEST: begin
+        if (ack_seen && core_running) begin
+          handshake_next = RELEASE;
+        end
+      end
+      RELEASE: begin
+        restart_next = restart | ~core_running;
+        if (!ack_seen) begin
+          handshake_next = restart_next ? REQUEST : CLOSE;
+          restart_next   = 1'b0;
+        end
+      end
+      CLOSE: begin
+        if (!core_running) begin
+          handshake_next = REQUEST;
+        end else if (close_count == CLOSE_CYCLES - 2'd1) begin
+          handshake_next = IDLE;
+        end
+      end
+      default: begin
+        handshake_next = IDLE;
+      end
+    endcase
+  end
+
+  // A commit deferred through the settling time holds the lock as well.
+  assign locked    = (handshake_next == REQUEST) | (handshake_next == RELEASE) |
+                     (handshake_next == CLOSE) | deferred_next;
+  assign busy_next = (handshake_next != IDLE);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      commit_req <= 1'b0;
+      handshake    <= SETTLE;
+      settle_count <= SETTLE_CYCLES;
+      close_count  <= '0;
+      deferred     <= 1'b0;
+      restart      <= 1'b0;
+      commit_req   <= 1'b0;
     end else begin
-      commit_req <= commit_req_next;
+      handshake    <= handshake_next;
+      deferred     <= deferred_next;
+      restart      <= restart_next;
+      commit_req   <= (handshake_next == REQUEST);
+
+      if (settle_count != '0) begin
+        settle_count <= settle_count - 4'd1;
+      end
+
+      if (handshake != CLOSE) begin
+        close_count <= '0;
+      end else begin
+        close_count <= close_count + 2'd1;
+      end
     end
   end
 

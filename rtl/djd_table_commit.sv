@@ -27,8 +27,12 @@ module djd_table_commit
     DONE
   } commit_state_t;
 
-  // The last word reaches the tile copies two cycles after it is selected.
-  localparam logic [5:0] LAST_STEP = 6'(TABLE_WORDS + 1);
+  // An AHB reset clears the master words and drops the request at one hclk
+  // edge, and either change may take up to one clk period to arrive. The copy
+  // ends only when the request is still seen three edges after the last word
+  // was staged, because a request that fell before that staging is then seen
+  // low. The last word reaches the tile copies two edges after staging.
+  localparam logic [5:0] LAST_STEP = 6'(TABLE_WORDS + 3);
 
   // --------------------------------------------------------------------------
   // Request synchronizer
@@ -129,8 +133,9 @@ module djd_table_commit
   // Word staging
   // --------------------------------------------------------------------------
 
-  // The master copy is held still by the AHB-side lock while the request is
-  // high, so the selected word is sampled here without a synchronizer.
+  // The register bus lock holds the master still while the request is high,
+  // and the end of the copy checks that it was, so the selected word is
+  // sampled here without a synchronizer.
   logic                    stage_valid;
   logic [TABLE_ADDR_W-1:0] stage_addr;
   logic [31:0]             stage_data;
