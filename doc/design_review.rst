@@ -195,9 +195,10 @@ given in the following table.
        copying, so the tiles could load a mixed table.
      - medium
      - fixed
-     - TABLE writes get ERROR and change nothing while a commit waits for
-       its acknowledge. A CTRL write that covers byte 0 while STATUS.BUSY is
-       1 takes one wait state and gets ERROR when it sets bit 0.
+     - TABLE writes get ERROR and change nothing while a commit is
+       outstanding, until STATUS.BUSY reads 0. A CTRL write that covers
+       byte 0 in that time takes one wait state and gets ERROR when it sets
+       bit 0.
      - Testbench: TABLE writes and a second commit while BUSY, checking the
        response and the table
      - bench commit, reset_ahb: pass

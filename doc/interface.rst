@@ -406,10 +406,10 @@ The fields of STATUS are given in the following table.
      - Description
    * - 0
      - BUSY
-     - 0
-     - A commit has been requested and its handshake has not finished.
-       Commit requests and, until the acknowledge is seen, TABLE writes are
-       refused (section 6.5).
+     - 1
+     - A commit is outstanding, or the slave is settling after ``hresetn``
+       (section 7). While a commit is outstanding, commit requests and TABLE
+       writes are refused (section 6.5).
    * - 1
      - LOADED
      - core
@@ -435,10 +435,10 @@ ends earlier sees the old value.
 
 BUSY reads 1 in any read whose address phase is at or after the data phase
 of the CTRL write that set COMMIT. It falls after the core has copied the
-table and the request and acknowledge have both returned to 0. After
-``hresetn`` BUSY reads 0, unless the core is still acknowledging a commit
-requested before the reset, in which case it reads 1 until the acknowledge
-falls.
+table and the request and acknowledge have both returned to 0, in the second
+``hclk`` cycle after the one in which a transfer would first see the
+acknowledge low. In the first ten ``hclk`` cycles after ``hresetn`` rises
+BUSY also reads 1 (section 7).
 
 While BUSY is 1, LOADED follows the copy as section 6.5 gives. Once BUSY has
 fallen after a completed copy, LOADED reads 1 until the next core reset or an
@@ -463,24 +463,27 @@ Which of the reads near the request is the first to use the new table depends
 on the clock crossing and is not specified. Each read uses one table
 throughout.
 
-The table is locked while a commit waits for its acknowledge, from the data
-phase of the CTRL write that set COMMIT until the slave sees the acknowledge
-of the core. A TABLE write in that time gets an ERROR response and changes
-nothing. Once the acknowledge is seen the copy is complete, and TABLE writes
-are taken again, although BUSY reads 1 until the acknowledge falls.
+The table is locked while a commit is outstanding, from the data phase of
+the CTRL write that set COMMIT until BUSY reads 0. A TABLE write in that time
+gets an ERROR response and changes nothing. The lock lasts until BUSY falls,
+because the slave requests the same table again after a core reset that
+comes late in the handshake (section 7).
 
-A CTRL write that covers byte 0 while BUSY is 1 takes one wait state. BUSY
-is taken as a read in the write's address phase would see it, and the
-outcome stands even if BUSY falls during the wait state. With bit 0 set it
+A CTRL write that covers byte 0 while a commit is outstanding takes one wait
+state. Whether one is outstanding is taken as a read of BUSY in the write's
+address phase would see it, except in the settling time after ``hresetn``
+(section 7), and the outcome stands even if BUSY falls during the wait
+state. With bit 0 set it
 then gets an ERROR response and changes nothing, and with bit 0 clear it
 completes with OKAY and no effect. A CTRL write that does not cover
 byte 0 completes with OKAY and no wait state. Reads are served normally. This
 lock settles case 4 of the second review in the Horologium-DJD design review,
 section 2.
 
-No read starts until LOADED is 1. After a core reset, unless a commit was
-pending, and after an AHB reset that interrupted a copy, software must commit
-a table again. Frames are still accepted until the buffers are full.
+No read starts until LOADED is 1. Software must commit a table again after
+an AHB reset, and after a core reset unless BUSY still read 1 for its commit
+when CORE_RESET first read 1 (section 7). Frames are still accepted until the
+buffers are full.
 
 The steps of a commit are counted in rising edges of ``clk`` after the
 ``hclk`` edge that ends the data phase of the CTRL write, the first of them
@@ -490,7 +493,9 @@ copy starts in phase 1 or 2 of a slot, which the ports do not show, so the
 start lies on edge 6, 7 or 8. The request synchronizer adds one edge when it
 samples the request as it changes, which gives the last edge of each range.
 The core's loaded flag is cleared when the copy starts, and it is set
-together with the acknowledge exactly 30 edges later.
+together with the acknowledge exactly 32 edges later. The last two of them
+let the core check that the request was still high when it took the last
+word (Horologium-DJD specification, section 10.2).
 
 .. list-table::
    :header-rows: 1
@@ -503,17 +508,18 @@ together with the acknowledge exactly 30 edges later.
      - 6 to 9
      - LOADED reads 0
    * - Copy ends, loaded flag and acknowledge set
-     - 36 to 39
-     - LOADED reads 1, TABLE writes are taken
+     - 38 to 41
+     - LOADED reads 1
 
 A read in progress holds the copy until the read ends, so the first edges of
 both ranges still hold but the last do not. Each change is seen on the
 register bus as section 6.3 gives, so LOADED reads 0 for the length of the
 copy, give or take one ``hclk`` cycle. The request falls at the ``hclk`` edge
 at which a transfer would first see the acknowledge (section 6.3), whether or
-not a transfer is on the bus. The acknowledge falls at the third ``clk``
-edge after the request falls, or at the fourth when the synchronizer samples
-the request as it changes, and BUSY then reads 0 as section 6.3 gives.
+not a transfer is on the bus, provided that CORE_RESET would then read 0.
+The acknowledge falls at the third ``clk`` edge after the request falls, or
+at the fourth when the synchronizer samples the request as it changes, and
+BUSY then reads 0 as section 6.3 gives.
 
 ========================================================================
 7  Resets
@@ -530,6 +536,16 @@ registered. The AHB slave takes no transfer while
 ``hresetn`` is low, and serves a transfer whose address phase is in the first
 ``hclk`` cycle after ``hresetn`` rises.
 
+After ``hresetn`` the slave settles for ten ``hclk`` cycles, in which BUSY
+reads 1, because the core can still finish or abandon a copy of the request
+that the reset dropped. BUSY reads 1 longer only while the acknowledge of a
+commit from before the reset is still seen. TABLE and CTRL writes in these
+cycles are taken with OKAY and no wait state, and a commit written in them
+is requested when the settling ends, with BUSY 1 throughout. Once BUSY has
+read 0, LOADED keeps its value until the next commit or core reset. The ten
+cycles hold while the ``clk`` period is no longer than the ``hclk`` period,
+as in both modes.
+
 A reset of one domain alone has the effects given in the following table.
 
 .. list-table::
@@ -544,18 +560,22 @@ A reset of one domain alone has the effects given in the following table.
        both inputs and the output. The first beats after the reset form the
        first read of each strand. The base beat on the output when the reset
        came is not completed.
-     - Served normally. CORE_RESET reads 1 and LOADED reads 0. TABLE and
-       BUSY are kept, and a commit pending or copying completes after the
-       reset.
+     - Served normally. CORE_RESET reads 1 and LOADED reads 0. TABLE is
+       kept. A commit for which BUSY still reads 1 when CORE_RESET first
+       reads 1 completes after the reset: BUSY stays 1 until the core has
+       copied the table again, then falls with LOADED 1. A reset that
+       CORE_RESET first shows after BUSY has read 0 leaves LOADED 0, and
+       software must commit again.
    * - ``hresetn`` alone
-     - Decoding goes on with the table in the tiles. If a copy was under
-       way, LOADED reads 0 and no further read starts until the next
-       commit. A request that the core had not begun to copy leaves the
-       tiles' table and LOADED as they were.
-     - TABLE reads 0, the commit request is dropped, and ``ahb_hreadyout``
-       is high with OKAY during the reset. LOADED, CORE_RESET and the
-       acknowledge are not reset, so BUSY reads 1 while the core still
-       acknowledges a commit from before the reset.
+     - Decoding goes on with a whole table in the tiles. A copy that was
+       under way completes if the core had taken its last word before the
+       reset cleared the master. Otherwise it is abandoned, LOADED reads 0
+       and no further read starts until the next commit. A request that the
+       core had not begun to copy leaves the tiles' table and LOADED as they
+       were.
+     - TABLE reads 0, the commit request is dropped, and BUSY reads 1 while
+       the slave settles. LOADED, CORE_RESET and the acknowledge are not
+       reset. Software must write and commit its table again.
 
 The emission sources and the base sink must be reset with ``rst_n``, so that
 the strands still pair after a core reset. The minimum width of ``rst_n``
@@ -581,15 +601,17 @@ outcome, are given in the following table.
        and ``tready`` is low in the cycle after a wait in which it was high
        (section 3).
    * - Transition table master
-     - AHB write and the core's copy
-     - Cannot meet. TABLE writes are refused with ERROR while a commit
-       waits for its acknowledge.
+     - AHB write or ``hresetn`` and the core's copy
+     - A write cannot meet the copy, because TABLE writes are refused with
+       ERROR while a commit is outstanding. A copy that an AHB reset meets
+       completes only if its last word was taken before the master was
+       cleared (section 7).
    * - Tile table copies
      - Commit and decoding
      - The commit waits until no read is in progress, and no read starts
        from the core's claim of the array to the end of the copy.
    * - CTRL.COMMIT
-     - A second request while BUSY is 1
+     - A second request while a commit is outstanding
      - One wait state, then ERROR, and the first commit goes on.
    * - TABLE word
      - Write followed by a read of the same word

@@ -1142,9 +1142,11 @@ signed off at SS (0.63 V, 100 C) and hold also at FF (0.77 V, 0 C), with 5%
 OCV.
 
 The signals that cross between the clocks are listed in the following table.
-Each crosses through a two-stage synchronizer, except the table words, which
-are held stable by the lock (Horologium-DJD interface specification,
-section 6) while the core copies them.
+Each crosses through a two-stage synchronizer, except the table words. The
+register bus lock (Horologium-DJD interface specification, section 6.5) holds
+them still while a commit is outstanding, and only an AHB reset can change
+them during a copy. Section 10.2 gives how the copy is kept from completing
+with such a change.
 
 .. list-table::
    :header-rows: 1
@@ -1161,7 +1163,8 @@ section 6) while the core copies them.
      - level, synchronized
    * - table master, 28 words
      - hclk to clk
-     - qualified by the synchronized request, stable while locked
+     - qualified by the synchronized request, which must still be high three
+       edges after the last word is taken
    * - ``table_loaded``
      - clk to hclk
      - level, synchronized, read as STATUS.LOADED
@@ -1179,14 +1182,74 @@ in which a read started beside the claim becomes visible, it waits until the
 sequencer shows the array idle. The sequencer shows idle only in phases 1
 and 2 of a slot with no read in progress, so the claim reaches its next
 decision. The copy clears ``table_loaded`` and sends one word a cycle through
-a staging register and a register for each tile. After 30 cycles it sets
+a staging register and a register for each tile. After 32 cycles it sets
 ``table_loaded`` and raises the acknowledge, which stays high until the
 request falls. A read in progress finishes with the old table, so decoding
 never sees a partly written table.
 
 If the request falls during the copy, which only an AHB reset can cause, the
 copy stops and ``table_loaded`` stays 0. If it falls before the copy starts,
-the tiles' table and ``table_loaded`` are left as they were.
+the tiles' table and ``table_loaded`` are left as they were. The AHB reset
+clears the master words at the same ``hclk`` edge at which it drops the
+request, and both paths into the core are bounded by one ``clk`` period. A
+word staged after that edge can therefore hold a cleared value while the
+synchronized request is still high. The copy ends only when the request is
+still seen three edges after the last word was staged. A request that fell
+before that staging has then reached the first synchronizer stage at the
+latest one edge after it and passed the second, so such a copy stops.
+
+The AHB side runs the handshake in the states given in the following table.
+BUSY reads 1 in every state but IDLE, and the lock of the master holds in
+REQUEST, RELEASE and CLOSE and for a commit held in SETTLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - State
+     - Request
+     - Leaves
+   * - SETTLE
+     - 0
+     - After ``hresetn``, once ten ``hclk`` cycles have passed and the
+       acknowledge is seen low. To REQUEST if a commit was written in
+       them, else to IDLE.
+   * - IDLE
+     - 0
+     - To REQUEST when a CTRL write sets COMMIT.
+   * - REQUEST
+     - 1
+     - To RELEASE when the acknowledge is seen and the core reset status
+       is not.
+   * - RELEASE
+     - 0
+     - When the acknowledge is seen low. To REQUEST if the core reset
+       status was seen in RELEASE, else to CLOSE.
+   * - CLOSE
+     - 0
+     - To IDLE after two cycles, or to REQUEST at once when the core reset
+       status is seen.
+
+The settling time covers a copy that the core can still finish or abandon
+after an AHB reset. The dropped request arrives within one ``clk`` period of
+the reset's edge, the core sees it at most three ``clk`` edges later, and its
+acknowledge and ``table_loaded`` settle one edge after that. The
+``hclk`` synchronizers show their final values three ``hclk`` edges after
+that. With ``clk`` no slower than ``hclk`` this is within eight cycles of the
+reset's edge, so no stale acknowledge can end a request raised after the ten
+cycles. A commit written while the slave settles is held until then.
+
+A core reset clears ``table_loaded`` and the acknowledge one or two ``clk``
+edges after the core reset status falls, so the status reaches the
+``hclk`` domain at most one edge after the acknowledge's fall. REQUEST takes
+the acknowledge only while the status is clear, and an acknowledge that a
+reset cleared has fallen before the status clears again, because the reset
+lasts at least 16 ``clk`` cycles. RELEASE and CLOSE watch the status, and a
+reset seen in them makes the slave request the same table again, which the
+lock still holds. Two cycles of CLOSE cover the lag of the status behind the
+acknowledge. A reset that the slave sees only after CLOSE came after the
+handshake had ended, in ``hclk`` terms, and leaves LOADED 0 for software to
+commit again.
 
 10.3  Resets
 ------------
@@ -1219,16 +1282,19 @@ specification, section 7.
        0. The traceback macros and the shift history are not cleared,
        because every word and entry that a trace reads after the reset is
        written after it. The AHB domain keeps
-       its registers and answers normally. A commit that is pending or
-       copying completes after the reset ends. Otherwise software must commit
-       again before the next read.
+       its registers and answers normally. A commit that the slave still
+       handles when it sees the reset completes after the reset ends
+       (section 10.2). Otherwise software must commit again before the next
+       read.
    * - AHB
-     - Clears the master table, CTRL and an outstanding commit request.
-       Decoding goes on with the table already in the tiles. A copy that was
-       under way is abandoned and leaves ``table_loaded`` at 0. The
-       synchronizers of the acknowledge, ``table_loaded`` and the core reset
-       are not reset, because they follow the core domain alone. Traceback
-       and the base stream are not affected.
+     - Clears the master table, CTRL and an outstanding commit request, and
+       starts the ten-cycle settling time. Decoding goes on with the whole
+       table already in the tiles. A copy that was under way completes if
+       its last word was staged before the master was cleared, and is
+       otherwise abandoned with ``table_loaded`` at 0. The synchronizers of
+       the acknowledge, ``table_loaded`` and the core reset are not reset,
+       because they follow the core domain alone. Traceback and the base
+       stream are not affected.
 
 A core reset ends all reads, so the emission sources and the base sink must
 be reset with ``rst_n``. Otherwise the n-th template and complement reads no

@@ -38,9 +38,11 @@ set_load 6.0 [get_ports -filter "direction == output" {ahb_* scan_out*}]
 # ----------------------------------------------------------------------------
 
 # Commit request, acknowledge and the core reset status cross through
-# two-stage synchronizers, and the table words are held still while the
-# commit copies them. Each crossing keeps a bound of one clk period, which
-# is far inside a synchronizer's settling time, and no hold check.
+# two-stage synchronizers. The table words are held still by the register
+# bus lock, but an AHB reset clears them and drops the request at one hclk
+# edge. The copy ends only if the request is still seen three clk edges
+# after its last word was staged, which is sound only while both paths keep
+# the bound of one clk period set here. No crossing has a hold check.
 set crossing_bound 740.7
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
