@@ -185,6 +185,7 @@ check-selftest:
 	! bash model/run_sequence.sh 20 1 2 +true_margin=0 > build/model/sequence_selftest.log
 	grep -q '^total .* [1-9][0-9]* differ  0 of 2 seeds pass' build/model/sequence_selftest.log
 	$(MAKE) handoff-selftest
+	$(MAKE) commit-crossing-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -217,7 +218,7 @@ ci-function:
 	signoff run signoff/djd_tile.toml --only lock,design -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/djd_decoder.toml --only coverage -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_cov_decoder
 	signoff run signoff/djd_tile.toml --only coverage -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_cov_tile
-	$(MAKE) check-model check-schedule check-bumps
+	$(MAKE) check-model check-schedule check-bumps check-commit-crossing
 
 ci-layout:
 	$(MAKE) route-djd_tile views-djd_tile
@@ -256,7 +257,7 @@ SIGNOFF_STEPS = signoff-djd_tile signoff-djd_decoder check-model check-model-seq
                 check-fanout-routed-djd_tile check-fanout-routed-djd_decoder \
                 $(addprefix check-flat-,$(FLAT_RUNS)) check-scan-djd_tile check-scan-djd_decoder \
                 check-fourstate check-vt equiv-routed-djd_tile equiv-routed-djd_decoder \
-                clock-report check-layout-once
+                check-commit-crossing clock-report check-layout-once
 
 signoff:
 	$(MAKE) route-djd_tile views-djd_tile
@@ -331,6 +332,19 @@ check-scan-djd_tile check-scan-djd_decoder: check-scan-%:
 
 .PHONY: check-fourstate
 check-fourstate: fourstate-sim
+
+# The crossing run must fail on a copy of the RTL whose copy ends two edges
+# after the last word reaches the tiles, without waiting for the request.
+CROSSING_BAD = $(BUILD)/checks/commit_crossing_bad
+.PHONY: commit-crossing-selftest
+commit-crossing-selftest:
+	rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)
+	cp rtl/*.sv $(CROSSING_BAD)/
+	sed -i 's/LAST_STEP = 6.(TABLE_WORDS + 3)/LAST_STEP = 6'"'"'(TABLE_WORDS + 1)/' \
+	  $(CROSSING_BAD)/djd_table_commit.sv
+	grep -q "TABLE_WORDS + 1)" $(CROSSING_BAD)/djd_table_commit.sv
+	! $(MAKE) --no-print-directory check-commit-crossing CROSSING_RTL=$(CROSSING_BAD) \
+	  CROSSING_OUT=$(CROSSING_BAD)/out
 
 .PHONY: check-commit-crossing
 check-commit-crossing: commit-crossing-sim
