@@ -236,7 +236,9 @@ The clock and reset requirements are given in the following table.
        with ``clk`` running.
    * - ``hresetn``
      - Synchronous to ``hclk``, as AHB-Lite releases it, for at least one
-       ``hclk`` cycle with ``hclk`` running.
+       ``hclk`` cycle with ``hclk`` running. STATUS.BUSY then reads 1 for ten
+       ``hclk`` cycles, and software writes and commits the table again
+       (Horologium-DJD interface specification, section 7).
    * - ``scan_en``, ``test_mode``
      - Both 0 in functional mode and both 1 in shift mode.
 
