@@ -27,12 +27,14 @@ requests that meet on one address are given in the Horologium-DJD interface
 specification. The design and its floorplan are given in the Horologium-DJD
 specification.
 
-These notes describe release 1.1 (commit a8e76e9, run release-6), which
-has a deeper traceback than release 1.0 (commit
-76fd456): a store of 170 diagonals in place of 128, three trace units in
-place of two, 30-diagonal segments and a 44-diagonal convergence region.
-The outline, the pins, the supply and the tile are those of release 1.0.
-For the integrator the differences are the ones in the following list.
+These notes describe release 1.2 (commit 18d1cd6, run release-7). It has
+the traceback of release 1.1 (commit a8e76e9), which is deeper than that of
+release 1.0 (commit 76fd456): a store of 170 diagonals in place of 128,
+three trace units in place of two, 30-diagonal segments and a 44-diagonal
+convergence region. Release 1.2 changes the table commit's handshake across
+the two clocks. The outline, the pins, the supply and the tile are those of
+release 1.0. For the integrator the differences from release 1.0 are the
+ones in the following list.
 
 - A segment's bases leave later after the array has passed it, because
   each is traced from the band best 44 diagonals after its end, not 28,
@@ -43,9 +45,15 @@ For the integrator the differences are the ones in the following list.
   the drain slots of the read, so the next read's preload starts later
   (section 9.4 of the specification). No slot that runs a diagonal is held
   while the output is ready.
+- A table commit survives a core reset that comes while STATUS.BUSY still
+  reads 1, and an AHB reset leaves a whole table in the tiles or LOADED 0.
+  STATUS.BUSY reads 1 for ten ``hclk`` cycles after ``hresetn``, TABLE
+  writes are refused until BUSY reads 0, and the copy takes 32 ``clk``
+  edges (Horologium-DJD interface specification, sections 6.5 and 7).
+  Software writes and commits the table again after an AHB reset.
 - The top's own cells and their power change with the new layout. The
   power, drop, clock and hand-off figures of sections 3, 4 and 6 are those
-  of run release-6; the tile's views are unchanged in content.
+  of run release-7; the tile's views are unchanged in content.
 - The scan chains of the top's ``clk`` domain have other lengths (section 5).
 
 ========================================================================
@@ -165,7 +173,7 @@ power that their models give at the workload's activity (see below). They
 are not measured, because the SRAM model is typical-only. The tiles' power is taken
 from the tiles' own sign-off runs.
 
-The block's power and the drops measured by sign-off in run release-6 are
+The block's power and the drops measured by sign-off in run release-7 are
 given in the following table. Power is at sign-off's typical corner, with
 the switching activity of the testbench's sustained workload run (reads
 back to back at one diagonal in 4 cycles). The current is the power over
@@ -180,23 +188,23 @@ models at that activity and is an estimate.
      - Power (mW)
      - Current (mA)
    * - One tile
-     - 20.15
+     - 20.13
      - 28.8
    * - Twelve tiles
-     - 241.8
-     - 345.4
+     - 241.6
+     - 345.1
    * - The top's own cells
-     - 24.4
-     - 34.9
+     - 25.2
+     - 36.0
    * - SRAM macros, from their models (estimate)
      - 83.5
      - 119.3
    * - Block, the sum of the rows above
-     - 349.7
-     - 499.6
+     - 350.3
+     - 500.4
    * - Block as sign-off's power check gives it
-     - 423.7
-     - 605.3
+     - 424.3
+     - 606.1
 
 Sign-off's total is 74.0 mW above the sum of its parts: it adds the
 limits' 74 mW for the SRAMs (3 mW for each 256x64 and 5 mW for each
@@ -243,13 +251,13 @@ The clock and reset requirements are given in the following table.
      - Both 0 in functional mode and both 1 in shift mode.
 
 The clock arrives at the registers through the block's own trees. At the
-slow corner the clock report of run release-6 gives an arrival of 477.8 to
-537.1 ps at the tiles' flops, 497.8 to 511.5 ps at the SRAMs and 489.8 to
-528.9 ps at the registers behind the ``clk`` input ports, against 247.1 to
-279.6 ps at the tiles' clock pins. At the fast corner it gives 288.4 to
-331.7 ps at the tiles' flops, 306.7 to 318.5 ps at the SRAMs and 293.5 to
-323.8 ps at the input port registers. The ``hclk`` registers see 134.5 to
-137.4 ps at the slow corner and 77.2 to 80.3 ps at the fast one. The full
+slow corner the clock report of run release-7 gives an arrival of 510.1 to
+569.0 ps at the tiles' flops, 512.5 to 551.2 ps at the SRAMs and 512.0 to
+560.7 ps at the registers behind the ``clk`` input ports, against 279.1 to
+311.2 ps at the tiles' clock pins. At the fast corner it gives 302.4 to
+356.0 ps at the tiles' flops, 311.5 to 336.9 ps at the SRAMs and 307.5 to
+348.0 ps at the input port registers. The ``hclk`` registers see 152.3 to
+155.7 ps at the slow corner and 91.5 to 95.1 ps at the fast one. The full
 table is kept in the run records. The port budgets already hold these
 arrivals, so the chip needs no allowance for them beyond the constraints of
 the views.
@@ -387,7 +395,7 @@ other message, or where an endpoint is unconstrained.
 Note that OpenSTA passes no rising clock edge through the kit's clock gate
 while its test enable is held at 1. In the shift mode it leaves the
 registers behind the clock gates unclocked: 3,524 endpoints of the top and
-13,951 of the tile (run release-6). The readback therefore checks the shift-mode endpoints
+13,951 of the tile (run release-7). The readback therefore checks the shift-mode endpoints
 with ``scan_en`` free, and the shift-mode delays are computed with
 ``scan_en`` free while the reference register is chosen. A timer that
 passes the edge needs no such step.
@@ -452,7 +460,7 @@ port that does not exist.
 ------------
 
 The figures of the following table come from ``make handoff
-HANDOFF_RUN=release-6`` on the layouts of run release-6 (commit a8e76e9),
+HANDOFF_RUN=release-7`` on the layouts of run release-7 (commit 18d1cd6),
 which ended with ``VIEWS CHECK PASS``.
 The readback gives the worst slack of the hand-off constraints on the
 netlist and SPEF, and the margin is the least one of the port budget rule.
@@ -466,12 +474,12 @@ netlist and SPEF, and the margin is the least one of the port budget rule.
      - fast
      - Unit
    * - Top, func mode, worst setup and hold
-     - 24.0, 29.1
-     - 192.5, 9.0
+     - 29.8, 26.5
+     - 198.2, 9.4
      - ps
    * - Top, shift mode, worst setup and hold (gated registers unclocked)
-     - 155.7, 29.1
-     - 412.0, 9.0
+     - 200.2, 28.4
+     - 423.7, 9.8
      - ps
    * - Tile, func mode, worst setup and hold
      - 31.1, 20.4
@@ -481,21 +489,22 @@ netlist and SPEF, and the margin is the least one of the port budget rule.
      - 9,349.1, 107.1
      - 9,519.8, 51.9
      - ps
-   * - Least margin, inputs at ``clk`` (``cpl_axis_tvalid``)
-     - 14.6
-     - 189.0
+   * - Least margin, inputs at ``clk`` (slow ``cpl_axis_tdata[55]``, fast
+       ``cpl_axis_tvalid``)
+     - 27.4
+     - 195.8
      - ps
-   * - Least margin, inputs at ``hclk`` (``ahb_haddr[4]``)
-     - 173.5
-     - 571.6
+   * - Least margin, inputs at ``hclk`` (``ahb_haddr[10]``)
+     - 180.8
+     - 550.1
      - ps
    * - Least margin, outputs at ``clk`` (``base_axis_tvalid``)
-     - 134.5
-     - 221.9
+     - 127.5
+     - 218.5
      - ps
-   * - Least margin, outputs at ``hclk`` (``ahb_hrdata[27]``)
-     - 663.8
-     - 825.0
+   * - Least margin, outputs at ``hclk`` (``ahb_hrdata[4]``)
+     - 543.7
+     - 761.8
      - ps
 
 In shift mode 3,524 endpoints of the top and 13,951 of the tile are left
@@ -503,7 +512,7 @@ unclocked by the timer with ``scan_en`` held (section 6.3). On a trial
 build of commit dcf9d22 the models agreed with timing on the netlist to
 within about 20 ps at the ports at the slow corner, the model being the
 more optimistic at the ``clk`` inputs and the register bus outputs. That
-comparison was not repeated on runs release-2, release-3 and release-6.
+comparison was not repeated on runs release-2, release-3, release-6 and release-7.
 
 The run records list what each run checked, and the README states whether
 the block is signed off.
@@ -537,7 +546,7 @@ The block has the following known limits, each with its figure.
        20 ps at the ports (section 6.6), and hold no arc from the scan
        controls.
    * - Sign-off of the design
-     - Release 1.1 (run release-6) gives SIGNOFF PASS at both levels, with
+     - Release 1.2 (run release-7) gives SIGNOFF PASS at both levels, with
        and without the release bars, and every project check passes; the
        README gives the state. Sign-off's DRC runs on the windows of its
        default draw, not on the whole die.

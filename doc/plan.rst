@@ -1443,7 +1443,7 @@ The top's drop counts the current of all twelve tiles, which hold about
 tile's own sign-off run, as the power of a hardened block, and adds 3 mW for
 each 256x64 macro and 5 mW for each 256x128 macro, 74 mW in all, as the
 IR-drop target states. It adds them to the power that the SRAMs' models
-give at the workload's activity (83.5 mW in run release-6), so the SRAMs
+give at the workload's activity (83.5 mW in run release-7), so the SRAMs
 count at 157.5 mW, more than either figure alone. This settles case 2 of the second review
 in the Horologium-DJD design review, section 2. The top's sign-off run is
 the one that shows it.

@@ -3,11 +3,11 @@
 .. ============================================================================
 
 ###############################
-Project checks on run release-6
+Project checks on run release-7
 ###############################
 
-The project's own checks ran on the routed tile and top of run release-6,
-a clean checkout of commit a8e76e9 (release 1.1) laid out by ``make
+The project's own checks ran on the routed tile and top of run release-7,
+a clean checkout of commit 18d1cd6 (release 1.2) laid out by ``make
 signoff NUM_CORES=8``, which ran each of them after the two whole sign-off
 runs and ended with every step passed. The hand-off check is run by ``make
 handoff``, outside ``make signoff``. Each check is also run once on a bad
@@ -34,19 +34,19 @@ given in the following table.
      - match
      - pass
    * - flow checks (``check-flow-*``)
-     - tile +19.3 / +5.7 ps, top +23.9 / +9.0 ps; no router violation and no unrouted net at either level
+     - tile +19.3 / +5.7 ps, top +24.7 / +9.4 ps; no router violation and no unrouted net at either level
      - pass
    * - floorplan and scan targets (``check-floorplan-*``)
      - tile 63.5% placed, top 61.6% placed; keep-outs, pin sides, stream order, tile rows, SRAM pairs, routing layers and chains at both levels
      - pass
    * - 24-load rule, synthesized netlists (``check-fanout-*``)
-     - tile worst 19, top worst 7
+     - tile worst 19, top worst 15
      - pass
    * - 24-load rule, routed netlists (``check-fanout-routed-*``)
-     - tile worst 20, top worst 8
+     - tile worst 20, top worst 16
      - pass
    * - flat timing, func at SS (``check-flat-func-SS``)
-     - S1 36.5 ps, S4 35.4 ps, band ends to steering 28.1 ps (25 required), register to register 24.0 ps; all 46 groups at or above their requirement
+     - S1 36.5 ps, S4 35.4 ps, band ends to steering 32.2 ps (25 required), register to register 29.8 ps; all 46 groups at or above their requirement
      - pass
    * - flat timing, func at FF (``check-flat-func-FF``)
      - worst hold between registers +5.7 ps
@@ -58,13 +58,13 @@ given in the following table.
      - 7,723 scan flops in 4 chains traced and shifted
      - pass
    * - scan shift, top (``check-scan-djd_decoder``)
-     - 6,207 own scan flops, 52 chains (the tiles' included) traced and shifted
+     - 6,218 own scan flops, 52 chains (the tiles' included) traced and shifted
      - pass
    * - four-state run (``check-fourstate``)
      - no control output unknown after reset
      - pass
    * - SLVT share and utilization (``check-vt``)
-     - tile 13.9%, top's own 15.5%, block 14.1%; tile 68.1% (68 wanted), top 62.4% (62 wanted)
+     - tile 13.9%, top's own 16.4%, block 14.2%; tile 68.1% (68 wanted), top 62.4% (62 wanted)
      - pass
    * - equivalence of the routed tile (``equiv-routed-djd_tile``)
      - EQUIVALENT to the RTL, scan enable held at 0
@@ -72,14 +72,17 @@ given in the following table.
    * - equivalence of the routed top (``equiv-routed-djd_decoder``)
      - EQUIVALENT to the RTL, 34 macros compared at their pins
      - pass
+   * - table commit across a slow request crossing (``check-commit-crossing``)
+     - 738 rounds, request delayed 0 to 700 ps, 126 with hresetn 0 to 300 ps before the last word's staging, none loaded a cleared word
+     - pass
    * - clock report (``clock-report``)
-     - at SS: tile pins 247.1 to 279.6 ps, flops in the tiles 477.8 to 537.1 ps, SRAMs 497.8 to 511.5 ps; at FF 154.0 to 177.6, 288.4 to 331.7 and 306.7 to 318.5 ps (runs/clock_tree.txt)
+     - at SS: tile pins 279.1 to 311.2 ps, flops in the tiles 510.1 to 569.0 ps, SRAMs 512.5 to 551.2 ps; at FF 168.1 to 201.7, 302.4 to 356.0 and 311.5 to 336.9 ps (runs/clock_tree.txt)
      - written
    * - layout written once (``check-layout-once``)
      - 31 tile files and 26 top files unchanged from the record made once both levels were routed
      - pass
    * - hand-off views (``handoff``)
-     - eight SDC read back with no unconstrained endpoint in the functional mode and no unmatched command; VIEWS CHECK PASS (``make handoff HANDOFF_RUN=release-6``)
+     - eight SDC read back with no unconstrained endpoint in the functional mode and no unmatched command; VIEWS CHECK PASS (``make handoff HANDOFF_RUN=release-7``)
      - pass
 
 Flat timing reads both levels' routed netlists with the one extraction that

@@ -470,6 +470,14 @@ top 105        the valid history of tile 5, cell 2     Proved: the edit of tile 
 On the RTL of commit 169f2c1 (runs release-5 and release-6) the default
 draw numbers the edit of survivors 28 and 29 as survivor 31, at line 446
 of rtl/djd_sequencer.sv; the reason in the table above holds for it.
+On the RTL of commit 18d1cd6 (run release-7, with the mended table commit)
+the top's default draw left two survivors: 31, the same edit, and 107, the
+steering diagonal count's lost reset at line 147 of rtl/djd_steering.sv,
+which is survivor 106 of run release-6 and the edit of survivors 101 and
+106 above. The five mutants drawn in the register slave, the commit unit
+and their synchronizers were caught, four by the bank run and one by the
+run ``reset_ahb,commit,commit_core_reset,commit_ahb_reset``. The tile's survivors were 18, 96, 102
+and 108, as before.
 
 The decision writer drives the codes of invalid cells onto the traceback
 macros' data pins, so an equivalence check that compares the macros at

@@ -214,3 +214,96 @@ in release 1.0).
 
 Sign-off's DRC ran on the windows that its default draw gives, not on the
 whole die. The SRAM figures rest on typical-only models and are estimates.
+
+##################################
+Run release-7: release 1.2
+##################################
+
+Release 1.2 mends the table commit's handshake across the two clocks. A
+core reset that came while BUSY still read 1 after the copy lost the
+commit, an AHB reset near the end of a copy let the dropped copy complete
+and its acknowledge end a later request that was never copied, and an AHB
+reset in the last cycles of a copy could load cleared master words with
+LOADED 1. Commit ffb7f46 added bench tests of all three, which failed on the
+RTL before the mend (the run ``reset_ahb,commit,commit_core_reset,
+commit_ahb_reset`` with 92 errors), and commit fd74355 the unit bench of
+the slow request crossing (``make check-commit-crossing``: 108 of 738
+rounds loaded word 27 as 0). Commit bce3217 mends the slave and the commit
+unit, and both pass on it (Horologium-DJD specification, section 10.2). The
+tile is unchanged.
+
+A trial layout of the top on the mended RTL in the working checkout, before
+it was committed (named commit-a in runs/runs.rst), gave +24.7 ps setup and
++9.4 ps hold in the flow's final report and +32.4 / +9.4 ps (FF) in
+sign-off's slack item, 53,708 cells. No ECO or metal change was needed, so
+none was written.
+
+Commit 18d1cd6 was cloned into an empty folder beside the working
+checkout, with ``build/`` a new empty link, and built and checked with
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"``. Both levels were
+laid out once, and ``check-layout-once`` passed. The tile's whole sign-off
+took about 25 minutes and the top's 125 (DRC ended last, after 7,494 s;
+mutants took 4,391 s beside it), with the two ``--release`` runs beside it
+from the tile's end on. The lock
+item ran in every sign-off run and passed.
+
+1  Sign-off
+===========
+
+The verdicts and main figures of the four sign-off runs are given in the
+following table. Slacks are the worst over both modes, setup at SS and hold
+at FF. Power is at TT with the workload run's activity.
+
+======================  ==============  ==============  ==========  ============================
+run                     setup (ps)      hold (ps)       power (mW)  verdict
+======================  ==============  ==============  ==========  ============================
+tile, ``--record``      +31.8           +5.1            20.13       SIGNOFF PASS (27 passed)
+tile, ``--release``     +31.8           +5.1            20.13       SIGNOFF PASS (28 passed)
+top, ``--record``       +32.4           +9.4            424.3       SIGNOFF PASS (29 passed)
+top, ``--release``      \-              \-              \-          running, in DRC
+======================  ==============  ==============  ==========  ============================
+
+The top's worst setup path runs from ``u_tile_6/best_metric[5]`` to the
+traceback's ``level_a[3][24]``, and its worst hold at FF lies on a scan
+path inside the traceback. Utilization is 62.44%. The top's static drop
+was 1.349% on VDD (9.44 mV at u_tile_10) and 1.226% on VSS, against 2.0,
+with each tile at the 20.13 mW of its own run; the tile's was 0.267% and
+0.227%, against 1.0. DRC ran on 397 of the top's 1,984 windows and 36 of
+the tile's 88. The bench runs took 142 s in all in the top's run. The
+mutant checks passed; their survivors were tile 18, 96, 102 and 108 and
+top 31 and 107. Top 107 is the steering mutant numbered 106 in run
+release-6 (the diagonal count's reset), and top 31 the edit of tile 9's
+first leaf; runs/mutants.rst lists both. No mutant drawn in the mended
+slave or commit unit survived. The report lines are in
+runs/excerpts/release7_djd_tile_signoff.txt, release7_djd_tile_release.txt,
+release7_djd_decoder_signoff.txt and release7_djd_decoder_release.txt, and
+the figures in runs/signoff.csv.
+
+2  Project checks
+=================
+
+``make signoff`` ran every project check after the two whole runs,
+``check-commit-crossing`` among them, and ended with ``signoff: every step
+passed`` after 4 hours and 17 minutes in all (89 minutes of project checks,
+beside the top's ``--release`` run and the hand-off). The results are in
+runs/checks.rst.
+
+3  Hand-off
+===========
+
+``make handoff HANDOFF_RUN=release-7 NUM_CORES=4``, run beside the project
+checks, wrote every view into ``build/handoff`` with its manifest (commit
+18d1cd6, run release-7), read each of the eight SDC files back, and ended
+with ``VIEWS CHECK PASS``. The least margin is 27.4 ps at
+``cpl_axis_tdata[55]`` at the slow corner (14.6 ps at ``cpl_axis_tvalid``
+in release 1.1). The figures are in the integration notes, section 6.6.
+
+4  What was not run
+===================
+
+Sign-off's DRC ran on the windows that its default draw gives, not on the
+whole die. The SRAM figures rest on typical-only models and are estimates.
+The bench's new commit tests place every reset at one clock alignment for
+each offset, and the crossing bench models a slow request path in zero-delay
+simulation, so the extra synchronizer edge of a metastable sample is argued
+in the specification, section 10.2, and not simulated.

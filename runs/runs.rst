@@ -18,8 +18,10 @@ that follow dcf9d22, and run release-3 built and checked commit 76fd456 of
 this history from a clean checkout. Runs store-1 to store-4 built the
 170-diagonal traceback store in the working checkout (runs/store-a.rst),
 and runs trace3-1 to trace3-5 the three trace units (runs/trace3.rst).
-Runs release-4 to release-6 are ``make signoff`` from clean checkouts
-(runs/release.rst); release-6 is release 1.1.
+Runs release-4 to release-7 are ``make signoff`` from clean checkouts
+(runs/release.rst); release-6 is release 1.1 and release-7 release 1.2.
+Run commit-a laid out the top on the mended commit handshake in the working
+checkout before commit bce3217 held it (runs/release.rst, run release-7).
 
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================
 run            level    commit     stage        WNS      TNS      hold       ovfl    DRC    area and cells
@@ -69,4 +71,8 @@ release-5      tile     671a54b    sign-off     +31.8    0        +5.1 FF    \- 
 release-5      top      671a54b    sign-off     \-       \-       \-         \-      \-     every ended item passed, no verdict (DRC)
 release-6      tile     a8e76e9    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
 release-6      top      a8e76e9    sign-off     +27.1    0        +8.7 FF    0       0      6,606 (SIGNOFF PASS, also --release)
+commit-a       top      bce3217    routed       +24.7    0        +9.4       \-      0      53,708 cells, mended commit handshake, trial
+commit-a       top      bce3217    timing       +32.4    0        +9.4 FF    \-      \-     sign-off size to corners items pass
+release-7      tile     18d1cd6    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
+release-7      top      18d1cd6    sign-off     +32.4    0        +9.4 FF    0       0      6,657 (SIGNOFF PASS, --release still running)
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

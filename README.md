@@ -13,39 +13,42 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/top_layout.png)
 
-*The routed top (run trace3-5, commit 169f2c1): twelve tiles in two rows, the west column
+*The routed top (run release-7, commit 18d1cd6): twelve tiles in two rows, the west column
 with the four frame buffers, the eighteen traceback macros in the south
 strip. Drawn by `make routed-picture-djd_decoder`.*
 
 ## Status
 
-This checkout holds release 1.1 (commit a8e76e9, run release-6): three
+This checkout holds release 1.2 (commit 18d1cd6, run release-7): three
 trace units on the 170-diagonal store, 30-diagonal segments and a
-44-diagonal convergence region (the specification, sections 8.2 and 9).
-Its RTL is that of commit 169f2c1, laid out as run trace3-5; runs release-4
-to release-6 built the same layouts (equal DEF and netlist files). One
-`make signoff` from a clean checkout of commit a8e76e9 gave SIGNOFF PASS at
+44-diagonal convergence region (the specification, sections 8.2 and 9), with
+the table commit's handshake mended so that a reset of either domain alone
+leaves a whole committed table loaded or LOADED 0 (the specification,
+section 10.2, and the interface specification, sections 6.5 and 7). One
+`make signoff` from a clean checkout of commit 18d1cd6 gave SIGNOFF PASS at
 both levels and passed every project check, `signoff run --release` gave
-SIGNOFF PASS at both levels, and `make handoff` passed. The block is signed
-off. The tile is unchanged since release 1.0. The commits after a8e76e9
-change records, documents and the continuous integration target only. Each run has a
-record in [runs/](runs/runs.rst), and sign-off excerpts are in
+SIGNOFF PASS for the tile (the top's was still running when this was
+written), and `make handoff` passed. The block is signed
+off. The tile is unchanged since release 1.0. The commits after 18d1cd6
+change records and documents only. Each run has a record in
+[runs/](runs/runs.rst), and sign-off excerpts are in
 [runs/excerpts/](runs/excerpts/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +27.1 ps, hold +8.7 ps at FF (sign-off) | release-6 |
-| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 28.1 ps, all 46 groups met (flat timing at SS, both modes at SS and FF pass) | trace3-5 |
+| core clock at SS | 740.7 ps | tile: setup +31.8 ps, hold +5.1 ps at FF; top: setup +32.4 ps, hold +9.4 ps at FF (sign-off) | release-7 |
+| setup margin of every recurrence and steering stage | 25 ps | S1 36.5 ps, S4 35.4 ps, band ends to steering 32.2 ps, all 46 groups met (flat timing at SS, both modes at SS and FF pass) | release-7 |
 | throughput | 4 cycles a diagonal, 768 state updates at 16 lanes | 4.00 cycles a diagonal (540 slots for 540 more diagonals), 576 state updates every 4 cycles at 12 lanes (bench workload); the schedule search holds no run slot in 868 read sequences | commit 671a54b |
 | traceback against whole-read traceback | equal | sequence-derived reads: 0 of 10,000 differ (model, seeds 1 to 5; also 0 on seed 6), 0 of 16 (bench); 31 seam reads equal; random scores: 6,061 of 13,866 reads differ (Horologium-DJD specification, section 9.5) | trace3 |
-| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 430,978 standard cells after routing (check-vt count) | trace3-5 |
-| tile utilization | 68% | 68.1% | release-6 |
-| top utilization | 62% | 62.4% (routed, with tile and SRAM footprints) | release-6 |
+| size | about 320,000 cells, LANES 8 to 16 | LANES = 12: 12 x 25,404 synthesized tile cells; 431,386 standard cells after routing (check-vt count) | release-7 |
+| tile utilization | 68% | 68.1% | release-7 |
+| top utilization | 62% | 62.4% (routed, with tile and SRAM footprints) | release-7 |
 | outline | about 2:1; die at most 198,000 um2 (top), 7,900 um2 (tile) | 619.92 x 314.28 um (1.97:1, 194,828 um2), as release 1.0; tile 76.032 x 102.6 um (7,800.9 um2) | trace3-5 |
-| IR drop | 3% (1.0% tile, 2.0% top) | top: 1.35% VDD, 1.23% VSS; tile: 0.27% VDD, 0.23% VSS; SRAM power is an estimate (doc/integration.rst, section 3) | release-6 |
-| SLVT share | at most 32% | tile 13.9%, top's own 15.5%, block 14.1% | release-6 |
-| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 8 routed | release-6 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 passed), with --release 28; top: SIGNOFF PASS (29 passed), with --release 30 | release-6 |
+| IR drop | 3% (1.0% tile, 2.0% top) | top: 1.35% VDD, 1.23% VSS; tile: 0.27% VDD, 0.23% VSS; SRAM power is an estimate (doc/integration.rst, section 3) | release-7 |
+| SLVT share | at most 32% | tile 13.9%, top's own 16.4%, block 14.2% | release-7 |
+| 24-load rule | steering, stall, broadcast | tile worst 20; top worst 16 routed | release-7 |
+| table commit across resets | a reset of one domain leaves the committed table or LOADED 0 | bench: core reset at 29 clk offsets and hresetn at 15 hclk offsets in two forms, each read checked; crossing bench: 738 rounds with the request delayed 0 to 700 ps, none loaded a cleared word | commit 18d1cd6 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 passed), with --release 28; top: SIGNOFF PASS (29 passed), with --release still running | release-7 |
 
 ## What is closed and what is open
 
@@ -66,12 +69,20 @@ violations, the routed top EQUIVALENT to the RTL; the project's flow,
 floorplan, load, utilization and threshold, four-state, scan-shift, flat
 timing (both modes at SS and FF) and clock-report checks on that layout;
 `check-layout-once` in a real `make signoff`; signoff/pending holds no
-open item; and release 1.1 itself: run release-6 was `make signoff` from a
-clean checkout of commit a8e76e9, with SIGNOFF PASS at both levels and
-every project check passed (`signoff: every step passed`, check-model-sequence
-and check-layout-once included), `signoff run --release` at both levels with
-SIGNOFF PASS, and `make handoff HANDOFF_RUN=release-6` with VIEWS CHECK
-PASS ([runs/release.rst](runs/release.rst), [runs/checks.rst](runs/checks.rst)).
+open item; the table commit across resets of one domain (a core reset that
+CORE_RESET shows while BUSY reads 1 lets the commit complete after it, an
+AHB reset leaves a whole table or LOADED 0 after ten settling cycles, and a
+copy ends only when the request is still seen three edges after its last
+word), with bench tests at every reset offset around the copy's end and a
+crossing bench with the request delayed up to 700 ps (`make
+check-commit-crossing`), both of which failed on the RTL before the mend;
+and release 1.2 itself: run release-7 was `make signoff` from a clean
+checkout of commit 18d1cd6, with SIGNOFF PASS at both levels and every
+project check passed (`signoff: every step passed`, check-model-sequence,
+check-commit-crossing and check-layout-once included), `signoff run
+--release` of the tile with SIGNOFF PASS, and `make handoff
+HANDOFF_RUN=release-7` with VIEWS CHECK PASS
+([runs/release.rst](runs/release.rst), [runs/checks.rst](runs/checks.rst)).
 
 Earlier candidates: run release-4 (commit 169f2c1) failed the top's
 design item on a thirteenth bench run (twelve allowed), which commit
@@ -84,16 +95,36 @@ be built as stated: at S = 30 and L = 44 every segment trace starts on an
 odd diagonal, and no path found keeps one bank for a whole trace, so the
 bank run predicts every read's word instead. The unproven mutant survivors
 of [runs/mutants.rst](runs/mutants.rst) (tile 18/19, 102, 108; top 23,
-28/29, 94, 101/106) have reasons there but no test, since no difference at
-a port or register was found. Short reads that follow a long read closely
+28/29, 94, 101/106; top 31 and 107 in the draw of run release-7) have
+reasons there but no test, since no difference at a port or register was
+found. Short reads that follow a long read closely
 can hold a drain slot's capture while they wait for a unit (45 of the 868
 searched sequences); no run slot is held. Every figure through an SRAM
 rests on the kit's typical-only SRAM models and is an estimate. Sign-off's
-power total (423.7 mW) counts the SRAMs twice, at their models' power and
+power total (424.3 mW) counts the SRAMs twice, at their models' power and
 at the limits' 74 mW, and the drop analysis takes the same figures; the
 integration notes, section 3, give the parts. Sign-off's DRC ran on 397 of
 the top's 1,984 windows and 36 of the tile's 88 (its default draw), not on
-the whole die.
+the whole die. The bench's commit tests place each reset at one clock
+alignment per offset, and the extra synchronizer edge of a metastable
+sample is argued in the specification, section 10.2, not simulated. The
+bench runs take 55 s locally (142 s in sign-off's run) against the 40 s
+that sign-off suggests for its gate-level and mutant runs. No ECO script or
+metal patch was needed for this layout; the flow's own ECO stages
+(flow/djd_decoder/eco_setup_vt.tcl, eco_hold_vt.tcl) run in every layout.
+
+## Release 1.2
+
+Release 1.2 is commit 18d1cd6: release 1.1 with the table commit's
+handshake mended (commit bce3217) and its tests. One `make signoff
+NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"` from a clean checkout of that
+commit (run release-7) gave SIGNOFF PASS at both levels (tile 27 items
+passed, top 29) and passed every project check; `signoff run --release` on
+the same layouts gave SIGNOFF PASS for the tile (28), and the top's was
+still running in DRC; and `make handoff HANDOFF_RUN=release-7` ended with VIEWS
+CHECK PASS. The run and its report lines are recorded in
+[runs/release.rst](runs/release.rst), and what changed for the integrator
+in [doc/integration.rst](doc/integration.rst), section 1.
 
 ## Release 1.1
 
@@ -171,8 +202,8 @@ The test command, which continuous integration runs, is:
 It runs two halves side by side: the lock, design, bench and mutants
 checks of sign-off on the top, coverage of both levels, the reference
 model's checks, the traceback's worst-case schedule search (`make
-check-schedule`) and the feed points against their generator in the
-background (log in `build/ci/function.log`, printed after it), and both
+check-schedule`), the feed points against their generator and the commit
+crossing bench (`make check-commit-crossing`) in the background (log in `build/ci/function.log`, printed after it), and both
 levels through detailed routing, their early sign-off, equivalence of
 their last netlists, and the project's own checks (floorplan and scan
 targets, the 24-load rule on the synthesized and routed netlists, flow
@@ -188,7 +219,8 @@ runs.
 sign-off. Flat timing of the routed levels is `make check-flat` (both modes
 at SS and FF), the clock report `make clock-report`, the outline figures
 `make outline`, scan shift `make check-scan-djd_tile check-scan-djd_decoder`,
-the four-state run `make check-fourstate` and the threshold share and
+the four-state run `make check-fourstate`, the commit crossing bench `make
+check-commit-crossing` and the threshold share and
 utilization `make check-vt`. `make handoff` builds the hand-off views of
 both levels (GDS, LEF, Liberty, netlist, SPEF and SDC) into `build/handoff`
 and checks them, and the integration notes describe the views. `make
