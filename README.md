@@ -90,8 +90,8 @@ design item on a thirteenth bench run (twelve allowed), which commit
 and had passed every top item that ended when its session ended, DRC still
 running.
 
-Open: the bench's one-bank case of the issue could not
-be built as stated: at S = 30 and L = 44 every segment trace starts on an
+Open: a bench case with every trace unit on one bank for a whole trace
+could not be built: at S = 30 and L = 44 every segment trace starts on an
 odd diagonal, and no path found keeps one bank for a whole trace, so the
 bank run predicts every read's word instead. The unproven mutant survivors
 of [runs/mutants.rst](runs/mutants.rst) (tile 18/19, 102, 108; top 23,
