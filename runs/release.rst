@@ -260,7 +260,7 @@ run                     setup (ps)      hold (ps)       power (mW)  verdict
 tile, ``--record``      +31.8           +5.1            20.13       SIGNOFF PASS (27 passed)
 tile, ``--release``     +31.8           +5.1            20.13       SIGNOFF PASS (28 passed)
 top, ``--record``       +32.4           +9.4            424.3       SIGNOFF PASS (29 passed)
-top, ``--release``      \-              \-              \-          running, in DRC
+top, ``--release``      +32.4           +9.4            424.3       SIGNOFF PASS (30 passed)
 ======================  ==============  ==============  ==========  ============================
 
 The top's worst setup path runs from ``u_tile_6/best_metric[5]`` to the

@@ -74,5 +74,5 @@ release-6      top      a8e76e9    sign-off     +27.1    0        +8.7 FF    0  
 commit-a       top      bce3217    routed       +24.7    0        +9.4       \-      0      53,708 cells, mended commit handshake, trial
 commit-a       top      bce3217    timing       +32.4    0        +9.4 FF    \-      \-     sign-off size to corners items pass
 release-7      tile     18d1cd6    sign-off     +31.8    0        +5.1 FF    \-      0      5,151 (SIGNOFF PASS, also --release)
-release-7      top      18d1cd6    sign-off     +32.4    0        +9.4 FF    0       0      6,657 (SIGNOFF PASS, --release still running)
+release-7      top      18d1cd6    sign-off     +32.4    0        +9.4 FF    0       0      6,657 (SIGNOFF PASS, also --release)
 =============  =======  =========  ===========  =======  =======  =========  ======  =====  ==================================

@@ -27,8 +27,7 @@ leaves a whole committed table loaded or LOADED 0 (the specification,
 section 10.2, and the interface specification, sections 6.5 and 7). One
 `make signoff` from a clean checkout of commit 18d1cd6 gave SIGNOFF PASS at
 both levels and passed every project check, `signoff run --release` gave
-SIGNOFF PASS for the tile (the top's was still running when this was
-written), and `make handoff` passed. The block is signed
+SIGNOFF PASS at both levels, and `make handoff` passed. The block is signed
 off. The tile is unchanged since release 1.0. The commits after 18d1cd6
 change records and documents only. Each run has a record in
 [runs/](runs/runs.rst), and sign-off excerpts are in
@@ -48,7 +47,7 @@ change records and documents only. Each run has a record in
 | SLVT share | at most 32% | tile 13.9%, top's own 16.4%, block 14.2% | release-7 |
 | 24-load rule | steering, stall, broadcast | tile worst 20; top worst 16 routed | release-7 |
 | table commit across resets | a reset of one domain leaves the committed table or LOADED 0 | bench: core reset at 29 clk offsets and hresetn at 15 hclk offsets in two forms, each read checked; crossing bench: 738 rounds with the request delayed 0 to 700 ps, none loaded a cleared word | commit 18d1cd6 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 passed), with --release 28; top: SIGNOFF PASS (29 passed), with --release still running | release-7 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 passed), with --release 28; top: SIGNOFF PASS (29 passed), with --release 30 | release-7 |
 
 ## What is closed and what is open
 
@@ -80,7 +79,7 @@ and release 1.2 itself: run release-7 was `make signoff` from a clean
 checkout of commit 18d1cd6, with SIGNOFF PASS at both levels and every
 project check passed (`signoff: every step passed`, check-model-sequence,
 check-commit-crossing and check-layout-once included), `signoff run
---release` of the tile with SIGNOFF PASS, and `make handoff
+--release` at both levels with SIGNOFF PASS, and `make handoff
 HANDOFF_RUN=release-7` with VIEWS CHECK PASS
 ([runs/release.rst](runs/release.rst), [runs/checks.rst](runs/checks.rst)).
 
@@ -120,8 +119,8 @@ handshake mended (commit bce3217) and its tests. One `make signoff
 NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"` from a clean checkout of that
 commit (run release-7) gave SIGNOFF PASS at both levels (tile 27 items
 passed, top 29) and passed every project check; `signoff run --release` on
-the same layouts gave SIGNOFF PASS for the tile (28), and the top's was
-still running in DRC; and `make handoff HANDOFF_RUN=release-7` ended with VIEWS
+the same layouts gave SIGNOFF PASS for the tile (28) and for the top (30);
+and `make handoff HANDOFF_RUN=release-7` ended with VIEWS
 CHECK PASS. The run and its report lines are recorded in
 [runs/release.rst](runs/release.rst), and what changed for the integrator
 in [doc/integration.rst](doc/integration.rst), section 1.
