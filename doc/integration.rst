@@ -45,12 +45,13 @@ ones in the following list.
   the drain slots of the read, so the next read's preload starts later
   (section 9.4 of the specification). No slot that runs a diagonal is held
   while the output is ready.
-- A table commit survives a core reset that comes while STATUS.BUSY still
-  reads 1, and an AHB reset leaves a whole table in the tiles or LOADED 0.
-  STATUS.BUSY reads 1 for ten ``hclk`` cycles after ``hresetn``, TABLE
-  writes are refused until BUSY reads 0, and the copy takes 32 ``clk``
-  edges (Horologium-DJD interface specification, sections 6.5 and 7).
-  Software writes and commits the table again after an AHB reset.
+- A table commit survives a core reset for which STATUS.BUSY still reads 1
+  when STATUS.CORE_RESET first reads 1, and an AHB reset leaves a whole
+  table in the tiles or LOADED 0. STATUS.BUSY reads 1 for ten ``hclk``
+  cycles after ``hresetn``, TABLE writes are refused until BUSY reads 0,
+  and the copy takes 32 ``clk`` edges (Horologium-DJD interface
+  specification, sections 6.5 and 7). Software writes and commits the
+  table again after an AHB reset.
 - The top's own cells and their power change with the new layout. The
   power, drop, clock and hand-off figures of sections 3, 4 and 6 are those
   of run release-7; the tile's views are unchanged in content.
@@ -237,7 +238,8 @@ The clock and reset requirements are given in the following table.
      - 1.35 GHz (740.7 ps) in functional mode and 100 MHz in shift mode.
    * - ``hclk``
      - 500 MHz (2.0 ns) in functional mode and 100 MHz in shift mode. It has
-       no phase or frequency relation to ``clk``.
+       no phase relation to ``clk``, and its period must not be shorter than
+       the ``clk`` period (Horologium-DJD interface specification, section 7).
    * - ``rst_n``
      - Asserted asynchronously and released at any time, because it is
        synchronized inside. It must stay low for at least 16 ``clk`` cycles

@@ -540,8 +540,9 @@ After ``hresetn`` the slave settles for ten ``hclk`` cycles, in which BUSY
 reads 1, because the core can still finish or abandon a copy of the request
 that the reset dropped. BUSY reads 1 longer only while the acknowledge of a
 commit from before the reset is still seen. TABLE and CTRL writes in these
-cycles are taken with OKAY and no wait state, and a commit written in them
-is requested when the settling ends, with BUSY 1 throughout. Once BUSY has
+cycles are taken with OKAY and no wait state until a commit is written in
+them. That commit locks the table as section 6.5 gives, and it is requested
+when the settling ends, with BUSY 1 throughout. Once BUSY has
 read 0, LOADED keeps its value until the next commit or core reset. The ten
 cycles hold while the ``clk`` period is no longer than the ``hclk`` period,
 as in both modes.
@@ -568,11 +569,11 @@ A reset of one domain alone has the effects given in the following table.
        software must commit again.
    * - ``hresetn`` alone
      - Decoding goes on with a whole table in the tiles. A copy that was
-       under way completes if the core had taken its last word before the
-       reset cleared the master. Otherwise it is abandoned, LOADED reads 0
-       and no further read starts until the next commit. A request that the
-       core had not begun to copy leaves the tiles' table and LOADED as they
-       were.
+       under way either completes with the whole new table or is abandoned,
+       and it can complete only if its last word was taken before the reset
+       cleared the master. An abandoned copy leaves LOADED 0, and no further
+       read starts until the next commit. A request that the core had not
+       begun to copy leaves the tiles' table and LOADED as they were.
      - TABLE reads 0, the commit request is dropped, and BUSY reads 1 while
        the slave settles. LOADED, CORE_RESET and the acknowledge are not
        reset. Software must write and commit its table again.

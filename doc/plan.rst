@@ -1289,12 +1289,14 @@ specification, section 7.
    * - AHB
      - Clears the master table, CTRL and an outstanding commit request, and
        starts the ten-cycle settling time. Decoding goes on with the whole
-       table already in the tiles. A copy that was under way completes if
-       its last word was staged before the master was cleared, and is
-       otherwise abandoned with ``table_loaded`` at 0. The synchronizers of
-       the acknowledge, ``table_loaded`` and the core reset are not reset,
-       because they follow the core domain alone. Traceback and the base
-       stream are not affected.
+       table already in the tiles. A copy that was under way either
+       completes with the whole new table or is abandoned, and it can
+       complete only if its last word was staged before the master was
+       cleared (section 10.2). An abandoned copy leaves ``table_loaded`` at
+       0, and no further read starts until the next commit. The
+       synchronizers of the acknowledge, ``table_loaded`` and the core reset
+       are not reset, because they follow the core domain alone. Traceback
+       and the base stream are not affected.
 
 A core reset ends all reads, so the emission sources and the base sink must
 be reset with ``rst_n``. Otherwise the n-th template and complement reads no
