@@ -48,8 +48,8 @@ ones in the following list.
 - A table commit survives a core reset for which STATUS.BUSY still reads 1
   when STATUS.CORE_RESET first reads 1, and an AHB reset leaves a whole
   table in the tiles or LOADED 0. STATUS.BUSY reads 1 for ten ``hclk``
-  cycles after ``hresetn``, TABLE writes are refused until BUSY reads 0,
-  and the copy takes 32 ``clk`` edges (Horologium-DJD interface
+  cycles after ``hresetn``, TABLE writes after a commit are refused until
+  BUSY reads 0, and the copy takes 32 ``clk`` edges (Horologium-DJD interface
   specification, sections 6.5 and 7). Software writes and commits the
   table again after an AHB reset.
 - The top's own cells and their power change with the new layout. The
